@@ -1,0 +1,166 @@
+..
+   ============================================================================
+   design_review.rst
+   Findings of the plan reviews and their fixes
+   ============================================================================
+
+=============================
+Amphibole-ACQ: Design Review
+=============================
+
+1. Review of the Plan
+=====================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case.
+The plan was fixed as stated, and the last column names the test or run that
+covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lanes add and the code line shifts in the fill and turnaround cycles
+       between passes, so bin b+1 is searched about three cells away from
+       bin b and every sum carries stale products.
+     - high
+     - The broadcast registers carry a valid bit and a window-shift bit.
+       Lanes add and the code line shifts only on valid, and the
+       window-change refill shifts only under the window-shift bit
+       (specification, section 4.2).
+     - ``workload`` run over consecutive bins and a window change, bit for
+       bit against the model
+   * - DR-2
+     - With toggle synchronizers, a ring reset alone creates a command, and
+       a core reset alone replays or loses a start.
+     - high
+     - Four-phase level request and acknowledge. Each reset returns only its
+       own side to idle, the core ignores requests under a synchronized
+       ring-reset flag, and the station refuses commands under a
+       synchronized core-reset flag (interface, section 8).
+     - ``core_reset`` and ``ring_reset`` runs, each reset alone in mid-search
+       and mid-capture, with a command in the first cycle after it
+   * - DR-3
+     - The stall tree was given 500 ps, but the cycle leaves about 415 ps,
+       and code generators in the north-west leg put stalled registers
+       300 to 365 µm from the stall register.
+     - high
+     - The tree is budgeted at 380 ps, every stalled register lies within
+       about 180 µm of the stall register at the lane array's centroid, the
+       code generators sit at the chain head, and the trunk is placed by
+       script.
+     - routed timing at SS of every path from the stall register, and the
+       stall slack report from the signed-off database
+   * - DR-4
+     - An abort 20,000 cycles into a pass, followed by a new search, adds the
+       old partial sums to the first millisecond of the new one.
+     - medium to high
+     - A clearing dump (stall for ``LANES`` cycles, grid writes off) at every
+       search start and at the end of every abort (specification,
+       section 4.4).
+     - ``abort`` run, abort mid-pass and mid-dump followed by a new search,
+       bit for bit, and gate simulation from random starts
+   * - DR-5
+     - The lanes draw about 2.9 W/mm². Scaled from a mesh fed at single
+       points 50 µm apart, the drop is about 4.9%, over the 3% limit.
+     - medium to high
+     - Feeds are modelled as bump footprints along the M9 straps, the strap
+       width and pitch are set from a workload power estimate before
+       placement, and the lanes are held near 0.5 density.
+     - IR estimate at placement and the sign-off ``ir`` check on the routed
+       layout
+   * - DR-6
+     - The accumulate budget left out the broadcast fan-out (about 45 ps) and
+       the code multiply (about 40 ps), so the lane path missed by about
+       62 ps.
+     - medium
+     - The add and select get at most 420 ps from the broadcast register,
+       with a parallel-prefix adder and without the stock ripple adder map.
+     - placed timing at SS with the worst lane path in its run record
+   * - DR-7
+     - round(k/10) in the model rounds ties to even while hardware rounds
+       half up, so the partners of lanes 5, 25, ... 185 differ.
+     - medium
+     - Integer forms only: partner ⌊(k + 5)/10⌋ and L1 lanes
+       ⌊(LANES + 4)/10⌋ + 1.
+     - ``edges`` run with a correlation peak on a tie lane (k = 10m + 5)
+   * - DR-8
+     - 212 lanes at 205 cells plus 14,000 is 57,460 cells, not 80,000, and
+       the outline gave 59.6% utilization, not 63%.
+     - medium
+     - Lanes at about 250 cells, hold buffers at the macro inputs and tree
+       and repair cells counted. The die is about 311 x 265 µm with a
+       124 x 93 µm notch, resized from the first synthesis.
+     - first synthesis count in the run records, and the utilization
+       script on the notched core at RTL freeze
+   * - DR-9
+     - 500 Hz × 2³² / 40.92 MHz is 52,480.05, so the Doppler step is
+       52,480, not 52,479.
+     - low
+     - 52,480, given once in the specification, section 3.3.
+     - ``workload`` run at nonzero bins, bit for bit against the model
+
+Two objections were not accepted. The sign-off command reads every
+``FIGURE name value`` line of the bench, so ``FIGURE pass_cycles`` gives the
+figure that the throughput goal bounds. ``LANES`` is set from the first
+synthesis count within its accepted range, as the requirements ask, rather
+than kept at 192 by default.
+
+2. Second Review
+================
+
+A second reading of the plan and the requirements gave four more cases. Each
+was settled in the interface document before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-10
+     - A core reset that lands between the core's acknowledge and the
+       station seeing it clears the acknowledge. The station keeps its
+       request high, and the idle core runs the command a second time once
+       the reset ends.
+     - high
+     - After a core reset the core keeps its reset flag set and takes no
+       request until it sees the synchronized request low. On seeing the
+       flag the station drops the command and reports it as ended by reset
+       (interface, section 8.1).
+     - ``core_reset`` run with the reset placed a few nanoseconds after a
+       start, over several offsets
+   * - DR-11
+     - The code line moves only on valid samples and at window changes, so
+       the first pass of a search correlates its first 2k samples of lane k
+       against the previous search's code.
+     - medium
+     - The clearing dump at a search start also fills both code lines with
+       2 × ``LANES`` fresh samples, after the generators are stepped to the
+       matching earlier phase (specification, section 4.4).
+     - ``abort`` run, where the new search follows another with a different
+       code phase, bit for bit
+   * - DR-12
+     - A start written while results are unread could hold the handshake
+       until the list drains, so setup writes and aborts are locked out.
+     - medium
+     - Every command is acknowledged promptly. A start while results wait is
+       refused with its own outcome, and a command while another is in
+       flight is refused with another (interface, sections 4.3 and 7).
+     - ``backpressure`` and ``commands`` runs
+   * - DR-13
+     - A status read one frame after a start returns the snapshot from
+       before the start, which says that the previous search is done.
+     - medium
+     - From the cycle in which a command is taken until that command's own
+       snapshot arrives, ``state`` reads busy (interface, section 5.3).
+     - ``commands`` run

@@ -1,0 +1,359 @@
+# ============================================================================
+# make_cases.py
+# Writes the testbench cases from the reference model
+# ============================================================================
+
+import argparse
+import hashlib
+import pathlib
+import sys
+import textwrap
+
+import numpy as np
+
+import acq_model as model
+
+SAMPLE_RATE = 40.92e6
+L5_RATIO = 115 / 154
+QUANTIZER_THRESHOLD = 1.0
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+# ----------------------------------------------------------------------------
+# Signal synthesis
+# ----------------------------------------------------------------------------
+
+class Signal:
+    """One satellite signal, coherent on both bands."""
+
+    def __init__(self, name, g2_state, xb_state, cell, offset_hz, l1_amplitude,
+                 l5_amplitude, delay_fraction=0, phase=None, signs=None):
+        self.name = name
+        self.fixed_phase = phase
+        self.fixed_signs = signs
+        self.g2_state = g2_state
+        self.xb_state = xb_state
+        self.cell = cell
+        self.delay_fraction = delay_fraction
+        self.offset_hz = offset_hz
+        self.l1_amplitude = l1_amplitude
+        self.l5_amplitude = l5_amplitude
+        self.l1_phase = 0.0
+        self.l5_phase = 0.0
+        self.l1_signs = (1, 1, 1)
+        self.l5_signs = (1, 1, 1)
+
+    def draw(self, rng):
+        self.l1_phase = float(rng.uniform(0, 2 * np.pi))
+        self.l5_phase = float(rng.uniform(0, 2 * np.pi))
+        self.l1_signs = tuple(int(sign) for sign in rng.choice([1, -1], 3))
+        self.l5_signs = tuple(int(sign) for sign in rng.choice([1, -1], 3))
+        if self.fixed_phase is not None:
+            self.l1_phase = self.l5_phase = self.fixed_phase
+        if self.fixed_signs is not None:
+            self.l1_signs = self.l5_signs = self.fixed_signs
+
+    def delay(self):
+        return 2 * self.cell + self.delay_fraction
+
+
+def band_signal(signal, code_samples, amplitude, offset_hz, phase, signs):
+    n = np.arange(model.SAMPLES)
+    delayed = n - signal.delay()
+    index = delayed % model.SAMPLES_PER_MS
+    # Epoch -1, 0 or 1 of the signal itself, so a data bit or secondary
+    # code sign changes only at the signal's own code epoch
+    epoch = delayed // model.SAMPLES_PER_MS + 1
+    sign = np.array(signs)[epoch]
+    carrier = np.exp(1j * (2 * np.pi * offset_hz * n / SAMPLE_RATE + phase))
+    return amplitude * sign * code_samples[index] * carrier
+
+
+def quantize(values):
+    magnitude = np.where(np.abs(values) < QUANTIZER_THRESHOLD, 1, 3)
+    return np.where(values < 0, -magnitude, magnitude)
+
+
+def synthesize(signals, rng):
+    noise = rng.standard_normal((4, model.SAMPLES))
+    l1 = noise[0] + 1j * noise[1]
+    l5 = noise[2] + 1j * noise[3]
+    for signal in signals:
+        signal.draw(rng)
+        l1 = l1 + band_signal(signal, model.ca_samples(signal.g2_state),
+                              signal.l1_amplitude, signal.offset_hz,
+                              signal.l1_phase, signal.l1_signs)
+        l5 = l5 + band_signal(signal, model.q5_samples(signal.xb_state),
+                              signal.l5_amplitude,
+                              signal.offset_hz * L5_RATIO,
+                              signal.l5_phase, signal.l5_signs)
+    l1_fields = model.encode_fields(quantize(l1.real), quantize(l1.imag))
+    l5_fields = model.encode_fields(quantize(l5.real), quantize(l5.imag))
+    return l1_fields.astype(np.uint8), l5_fields.astype(np.uint8)
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+# Searched code of every case: arbitrary nonzero initial states
+SEARCH_G2 = 0x2C9
+SEARCH_XB = 0x0B57
+
+
+def search_setup(first_cell, windows, first_bin, last_bin, shift, multiplier):
+    return model.Setup.from_fields(SEARCH_G2, SEARCH_XB, first_cell, windows,
+                                   first_bin, last_bin, shift, multiplier)
+
+
+class Case:
+    def __init__(self, name, seed, setup, signals, description, capture=False):
+        self.name = name
+        self.seed = seed
+        self.setup = setup
+        self.signals = signals
+        self.description = description
+        self.capture = capture
+
+
+def interferers(first_cell):
+    return [
+        Signal("other A", 0x1A3, 0x17C4, first_cell + 37, 1730.0, 0.05, 0.05),
+        Signal("other B", 0x0F6, 0x0925, first_cell - 211, -2260.0, 0.05, 0.05),
+    ]
+
+
+def cases():
+    workload = Case(
+        "workload", 11,
+        search_setup(first_cell=6000, windows=2, first_bin=2,
+                     last_bin=3, shift=7, multiplier=96),
+        [
+            Signal("S1", SEARCH_G2, SEARCH_XB, 6050, 1040.0, 0.05, 0.11),
+            Signal("S2", SEARCH_G2, SEARCH_XB, 6140, 1480.0, 0.045, 0.10),
+            Signal("S3", SEARCH_G2, SEARCH_XB, 5870, 1095.0, 0.06, 0.13),
+            Signal("S4", SEARCH_G2, SEARCH_XB, 5950, 1590.0, 0.04, 0.10, 1),
+        ] + interferers(6000),
+        "Two windows by two bins, passes across a window change. S1 (cell "
+        "6050) and S2 (6140) lie in window 0, S3 (5870) and S4 (5950) in "
+        "window 1. The eight beats are all valid and come from all four "
+        "passes. S4 changes its L5 sign at both of its epochs, which moves "
+        "its strongest response to bin 2.")
+
+    edges = Case(
+        "edges", 23,
+        search_setup(first_cell=20400, windows=1, first_bin=-4,
+                     last_bin=-4, shift=8, multiplier=96),
+        [
+            Signal("S1", SEARCH_G2, SEARCH_XB, 20403, -2010.0, 0.05, 0.11),
+            Signal("S2", SEARCH_G2, SEARCH_XB, (20400 + 188) % model.CELLS,
+                   -1985.0, 0.05, 0.11),
+            Signal("S3", SEARCH_G2, SEARCH_XB, (20400 + 95) % model.CELLS,
+                   -2000.0, 0.05, 0.11),
+        ] + interferers(20400),
+        "One window by one bin, peaks at both window edges and on the tie "
+        "lane 95, window wrapping past cell 20,459. Equal energies are "
+        "exercised in the saturate case.")
+
+    # Shift 2 keeps the peaks below saturation, so a frequency word that is
+    # one step off shows in the energies. Bin 3 is one where rounding and
+    # truncation of w5 differ.
+    capture = Case(
+        "capture", 37,
+        search_setup(first_cell=32000, windows=1, first_bin=3,
+                     last_bin=3, shift=2, multiplier=80),
+        [
+            Signal("S1", SEARCH_G2, SEARCH_XB, (32000 % model.CELLS) + 40,
+                   1520.0, 0.012, 0.05),
+            Signal("S2", SEARCH_G2, SEARCH_XB, (32000 % model.CELLS) + 121,
+                   1460.0, 0.012, 0.048, 1),
+        ] + interferers(32000 % model.CELLS),
+        "Snapshot captured through the sample bus, then one window by one "
+        "bin. WINDOW[14:0] is 32,000, which is taken modulo 20,460. No "
+        "snapshot files are written. The testbench sends samples.hex on the "
+        "sample bus, one line for each valid cycle.",
+        capture=True)
+
+    # At 45 and 225 degrees on the bin centre both parts of both bands
+    # saturate, so the three cells of each peak tie exactly. The 225 degree
+    # peak is slightly stronger because saturation reaches -2,048 but +2,047.
+    centre = -model.DOPPLER_STEP * SAMPLE_RATE / model.PHASE_MODULUS
+    saturate = Case(
+        "saturate", 41,
+        search_setup(first_cell=1000, windows=1, first_bin=-1,
+                     last_bin=-1, shift=0, multiplier=24),
+        [
+            Signal("S1", SEARCH_G2, SEARCH_XB, 1030, centre, 0.3, 0.3,
+                   phase=np.pi / 4, signs=(1, 1, 1)),
+            Signal("S2", SEARCH_G2, SEARCH_XB, 1100, centre, 0.3, 0.3,
+                   phase=5 * np.pi / 4, signs=(1, 1, 1)),
+            Signal("S3", SEARCH_G2, SEARCH_XB, 1160, centre, 0.3, 0.3,
+                   phase=np.pi / 4, signs=(1, 1, 1)),
+        ] + interferers(1000),
+        "Rounding shift 0 with strong signals, so the rounded values "
+        "saturate and energies tie. Lanes 29 to 31 and 159 to 161 have equal "
+        "energies, lanes 99 to 101 a slightly higher one. Lane 161 meets a "
+        "full list whose last entry has its energy, so it does not enter.")
+
+    return [workload, edges, capture, saturate]
+
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def ties(results):
+    """Groups of detections with equal energy, as (pass, energy, lanes)."""
+    found = []
+    for result in results:
+        groups = {}
+        for lane in result.detections():
+            groups.setdefault(int(result.energy[lane]), []).append(lane)
+        for energy, lanes in sorted(groups.items(), reverse=True):
+            if len(lanes) > 1:
+                found.append((result.number, energy, lanes))
+    return found
+
+
+def describe(case, lanes, results, peaks):
+    setup = case.setup
+    lines = [
+        f"Case {case.name}",
+        "",
+    ] + textwrap.wrap(case.description, 72) + [
+        "",
+        f"LANES {lanes}. The codes use arbitrary nonzero initial states (G2 and",
+        "XB), not those of any real satellite. Several signals carry the",
+        "searched code at different delays and Doppler offsets, so that peaks",
+        "land in different passes. The other satellites carry their own codes.",
+        "",
+        "Setup registers",
+        f"  CODE     {setup.code:08x}  G2 {setup.g2_state:03x}  XB {setup.xb_state:04x}",
+        f"  WINDOW   {setup.window:08x}  first cell {setup.first_cell}"
+        f"  windows {setup.windows}",
+        f"  DOPPLER  {setup.doppler:08x}  bins {setup.first_bin} to {setup.last_bin}",
+        f"  DETECT   {setup.detect:08x}  shift {setup.shift}"
+        f"  K {setup.multiplier}",
+        "",
+        "Signals (delay in samples, offset of L1 in Hz, L5 at 115/154 of it,",
+        "amplitudes against unit noise per part, signs for epochs -1, 0, 1)",
+        f"  {'name':<8} {'G2':>3} {'XB':>4} {'delay':>6} {'cell':>6}"
+        f" {'offset':>8} {'a1':>6} {'a5':>6} {'L1 signs':>10} {'L5 signs':>10}",
+    ]
+    for signal in case.signals:
+        lines.append(
+            f"  {signal.name:<8} {signal.g2_state:03x} {signal.xb_state:04x}"
+            f" {signal.delay():>6} {signal.cell:>6} {signal.offset_hz:>8.1f}"
+            f" {signal.l1_amplitude:>6.3f} {signal.l5_amplitude:>6.3f}"
+            f" {' '.join(f'{s:+d}' for s in signal.l1_signs):>10}"
+            f" {' '.join(f'{s:+d}' for s in signal.l5_signs):>10}")
+    lines += ["", "Passes (lanes detected, lanes that entered the peak list)"]
+    for result in results:
+        lines.append(
+            f"  pass {result.number}  window {result.window}"
+            f"  bin {result.doppler_bin:+d}  cells {result.cell} to"
+            f" {(result.cell + lanes - 1) % model.CELLS}")
+        lines.append(f"    detected {result.detections()}")
+        lines.append(f"    entered  {result.entered}")
+    tied = ties(results)
+    lines += ["", "Equal energies among detections"]
+    if tied:
+        for number, energy, lanes in tied:
+            lines.append(f"  pass {number}  energy {energy}  lanes {lanes}")
+    else:
+        lines.append("  none constructed in this case")
+    lines += ["", "Expected beats"]
+    for value in model.beats(peaks):
+        entry = model.decode_beat(value)
+        if entry is None:
+            lines.append(f"  {value:016x}  empty")
+        else:
+            energy, doppler_bin, cell = entry
+            lines.append(f"  {value:016x}  bin {doppler_bin:+d}  cell {cell}"
+                         f"  energy {energy}")
+    return lines
+
+
+def write_case(case, folder, lanes, trace_folder):
+    rng = np.random.default_rng(case.seed)
+    l1_fields, l5_fields = synthesize(case.signals, rng)
+
+    folder.mkdir(parents=True, exist_ok=True)
+    if case.capture:
+        data = model.bus_bytes(l1_fields, l5_fields)
+        write_lines(folder / "samples.hex", [f"{value:02x}" for value in data])
+        l1_fields, l5_fields = model.load_samples(folder / "samples.hex")
+    else:
+        for band, fields in (("l1", l1_fields), ("l5", l5_fields)):
+            for macro in range(model.MACROS_PER_BAND):
+                write_lines(folder / f"snap_{band}_{macro}.hex",
+                            model.macro_lines(fields, macro))
+        l1_fields, l5_fields = model.load_snapshot(folder)
+    write_lines(folder / "setup.hex",
+                [f"{value:08x}" for value in case.setup.registers()])
+
+    # Run the search from the files as written, to check the packing too
+    results, peaks = model.search(l1_fields, l5_fields, case.setup, lanes)
+    write_lines(folder / "expected.hex",
+                [f"{value:016x}" for value in model.beats(peaks)])
+    write_lines(folder / "info.txt", describe(case, lanes, results, peaks))
+
+    if trace_folder is not None:
+        trace_folder.mkdir(parents=True, exist_ok=True)
+        for result in results:
+            model.write_trace(
+                trace_folder / f"trace_{case.name}_pass{result.number}.txt",
+                result, case.setup, lanes)
+    return results, peaks
+
+
+def digest(folder):
+    hasher = hashlib.sha256()
+    for path in sorted(folder.iterdir()):
+        hasher.update(path.name.encode())
+        hasher.update(path.read_bytes())
+    return hasher.hexdigest()[:16]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("--out", type=pathlib.Path,
+                        default=ROOT / "tests" / "cases")
+    parser.add_argument("--lanes", type=int, default=model.LANES_DEFAULT)
+    parser.add_argument("--only", action="append", default=[])
+    parser.add_argument("--trace", action="store_true",
+                        help="write per-lane sums and energies of every pass")
+    parser.add_argument("--trace-dir", type=pathlib.Path,
+                        default=ROOT / "build" / "model")
+    arguments = parser.parse_args()
+
+    model.check_lanes(arguments.lanes)
+    trace_folder = arguments.trace_dir if arguments.trace else None
+    for case in cases():
+        if arguments.only and case.name not in arguments.only:
+            continue
+        folder = arguments.out / case.name
+        results, peaks = write_case(case, folder, arguments.lanes, trace_folder)
+
+        print(f"{case.name}  ({digest(folder)})")
+        for result in results:
+            print(f"  pass {result.number}  window {result.window}"
+                  f"  bin {result.doppler_bin:+d}  cell0 {result.cell:5d}"
+                  f"  detected {len(result.detections()):3d}"
+                  f"  lanes {result.detections()}")
+        for value in model.beats(peaks):
+            print(f"  {value:016x}")
+        tied = ties(results)
+        if tied:
+            for number, energy, lanes in tied:
+                print(f"  pass {number}  equal energy {energy}  lanes {lanes}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
