@@ -1,0 +1,215 @@
+// ============================================================================
+// acq_cdc.sv
+// Command and status handshake between ring and core
+// ============================================================================
+
+module acq_cdc (
+    input  logic        clk_core,
+    input  logic        rst_core,
+    input  logic        clk_ring,
+
+    // Ring side
+    input  logic        ring_request,
+    input  logic [1:0]  ring_command,
+    input  logic        ring_reset_flag,
+    input  logic [22:0] ring_code,
+    input  logic [23:0] ring_window,
+    input  logic [12:0] ring_doppler,
+    input  logic [15:0] ring_detect,
+    output logic        ring_acknowledge,
+    output logic        ring_core_reset,
+    output logic [2:0]  held_state,
+    output logic        held_snapshot,
+    output logic [15:0] held_passes,
+    output logic [3:0]  held_outcome,
+
+    // Sequencer side
+    output logic        cmd_valid,
+    output logic [1:0]  cmd_code,
+    output logic [22:0] setup_code,
+    output logic [23:0] setup_window,
+    output logic [12:0] setup_doppler,
+    output logic [15:0] setup_detect,
+    input  logic [3:0]  cmd_outcome,
+    input  logic [2:0]  status_state,
+    input  logic        status_snapshot,
+    input  logic [15:0] status_passes
+);
+
+    localparam logic [1:0] CMD_START = 2'd2;
+
+    typedef enum logic [2:0] {
+        STEP_IDLE,
+        STEP_TAKE,
+        STEP_ISSUE,
+        STEP_SETTLE,
+        STEP_SAMPLE,
+        STEP_ACKNOWLEDGE
+    } step_t;
+
+    // ------------------------------------------------------------------------
+    // Synchronizers into the core
+    // ------------------------------------------------------------------------
+
+    logic request_sync;
+    logic ring_reset_sync;
+
+    acq_sync #(.WIDTH(1)) u_sync_request (
+        .clk (clk_core),
+        .d   (ring_request),
+        .q   (request_sync)
+    );
+
+    acq_sync #(.WIDTH(1)) u_sync_ring_reset (
+        .clk (clk_core),
+        .d   (ring_reset_flag),
+        .q   (ring_reset_sync)
+    );
+
+    // ------------------------------------------------------------------------
+    // Synchronizers into the ring
+    // ------------------------------------------------------------------------
+
+    logic acknowledge;
+    logic core_reset_flag;
+
+    acq_sync #(.WIDTH(1)) u_sync_acknowledge (
+        .clk (clk_ring),
+        .d   (acknowledge),
+        .q   (ring_acknowledge)
+    );
+
+    acq_sync #(.WIDTH(1)) u_sync_core_reset (
+        .clk (clk_ring),
+        .d   (core_reset_flag),
+        .q   (ring_core_reset)
+    );
+
+    // ------------------------------------------------------------------------
+    // Core reset flag
+    // ------------------------------------------------------------------------
+
+    // The flag outlives the reset until the request is seen low, so that a
+    // request raised before the reset is never taken after it. It is also
+    // held for 16 core cycles, more than two ring cycles, so that the ring
+    // sees even a one-cycle reset.
+    logic [3:0] flag_hold;
+
+    always_ff @(posedge clk_core) begin
+        if (rst_core) begin
+            flag_hold <= 4'd15;
+        end else if (flag_hold != 4'd0) begin
+            flag_hold <= flag_hold - 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (rst_core) begin
+            core_reset_flag <= 1'b1;
+        end else if (flag_hold == 4'd0 && !request_sync) begin
+            core_reset_flag <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Core handshake
+    // ------------------------------------------------------------------------
+
+    step_t step;
+    logic  request_taken;
+    logic  setup_taken;
+
+    assign request_taken = step == STEP_IDLE && request_sync && !ring_reset_sync && !core_reset_flag;
+    assign setup_taken   = step == STEP_TAKE && request_sync && cmd_code == CMD_START;
+
+    always_ff @(posedge clk_core) begin
+        if (rst_core) begin
+            step        <= STEP_IDLE;
+            cmd_valid   <= 1'b0;
+            acknowledge <= 1'b0;
+        end else begin
+            cmd_valid <= 1'b0;
+            case (step)
+                STEP_IDLE: begin
+                    if (request_taken) begin
+                        step <= STEP_TAKE;
+                    end
+                end
+                STEP_TAKE: begin
+                    step      <= STEP_ISSUE;
+                    cmd_valid <= cmd_code != 2'd0;
+                end
+                STEP_ISSUE: begin
+                    step <= STEP_SETTLE;
+                end
+                STEP_SETTLE: begin
+                    step <= STEP_SAMPLE;
+                end
+                STEP_SAMPLE: begin
+                    step        <= STEP_ACKNOWLEDGE;
+                    acknowledge <= 1'b1;
+                end
+                default: begin
+                    if (!request_sync) begin
+                        step        <= STEP_IDLE;
+                        acknowledge <= 1'b0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Held command and setup
+    // ------------------------------------------------------------------------
+
+    // Qualified captures: the ring holds these stable while the request is
+    // high, and the enables follow from the request synchronizer.
+    always_ff @(posedge clk_core) begin
+        if (request_taken) begin
+            cmd_code <= ring_command;
+        end
+    end
+
+    logic [14:0] window_cell;
+    logic [7:0]  window_count;
+    logic [4:0]  doppler_first;
+    logic [4:0]  doppler_last;
+    logic [3:0]  detect_shift;
+    logic [7:0]  detect_multiplier;
+
+    always_ff @(posedge clk_core) begin
+        if (setup_taken) begin
+            setup_code        <= ring_code;
+            window_cell       <= ring_window[14:0];
+            window_count      <= ring_window[23:16];
+            doppler_first     <= ring_doppler[4:0];
+            doppler_last      <= ring_doppler[12:8];
+            detect_shift      <= ring_detect[3:0];
+            detect_multiplier <= ring_detect[15:8];
+        end
+    end
+
+    assign setup_window  = {window_count, 1'b0, window_cell};
+    assign setup_doppler = {doppler_last, 3'd0, doppler_first};
+    assign setup_detect  = {detect_multiplier, 4'd0, detect_shift};
+
+    // ------------------------------------------------------------------------
+    // Held status
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk_core) begin
+        if (cmd_valid) begin
+            held_outcome <= cmd_outcome;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (step == STEP_SAMPLE) begin
+            held_state    <= status_state;
+            held_snapshot <= status_snapshot;
+            held_passes   <= status_passes;
+        end
+    end
+
+endmodule
