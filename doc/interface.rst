@@ -162,11 +162,12 @@ Address  Register          Type  Reset       Fields
 0x03     ``DOPPLER``       RW    0x00000A16  4:0 first bin, 12:8 last bin, two's complement
 0x04     ``DETECT``        RW    0x0000400A  3:0 rounding shift, 15:8 CFAR multiplier K
 0x05     ``COMMAND``       W     0           1:0 command: 1 capture arm, 2 search start, 3 abort
-0x06     ``STATUS``        R     see below   see below
+0x06     ``STATUS``        R     0x00000007  see below
 =======  ================  ====  ==========  ==============================================
 
 Unused bits of a setup register read as zero and ignore writes. A read of
-``COMMAND`` returns zero. A write to ``ID`` or ``STATUS``, or to an address
+``COMMAND`` returns zero, and a write of command 0 has write status 0 and
+does nothing. A write to ``ID`` or ``STATUS``, or to an address
 above 0x06, has write status 3.
 
 ``STATUS`` has the following fields.
@@ -230,9 +231,10 @@ the earlier state is otherwise unchanged.
 -----------------------------------
 
 The core copies ``CODE``, ``WINDOW``, ``DOPPLER`` and ``DETECT`` while it
-holds a start request. From the cycle in which a start is taken until its
-acknowledge has fallen, a write to a setup register has write status 1 and
-changes nothing. A write to a setup register in the same frame cycle as
+holds a start request, before it raises the acknowledge. From the cycle in
+which a start is taken until the snapshot of its handshake arrives, which is
+exactly while ``state`` reads busy for it, a write to a setup register has
+write status 1 and changes nothing. A write to a setup register in the same frame cycle as
 another write is impossible, because the ring carries one frame per cycle.
 Writes at every other time take effect at once and do not affect a running
 search, whose setup was copied at its start.
@@ -240,12 +242,21 @@ search, whose setup was copied at its start.
 5.3 Status Reads
 ----------------
 
-A read of ``STATUS`` returns the snapshot that the station holds, with two
-exceptions. From the cycle in which a command is taken until the snapshot of
-that command's handshake arrives, ``state`` reads 7 (busy). While the
-synchronized core-reset flag is set, ``state`` reads 4. ``outcome`` is the
-station's own record and is updated when a command is refused by the station,
-when the core's outcome arrives, and when a command ends by reset.
+A read of ``STATUS`` returns the snapshot that the station holds, with the
+following exceptions, in order of priority:
+
+1. While the synchronized core-reset flag is set, ``state`` reads 4.
+2. From the cycle in which a command is taken until the snapshot of that
+   command's handshake arrives, ``state`` reads 7 (busy).
+3. After a ring reset, and after the core-reset flag has cleared, ``state``
+   reads 7 until the next snapshot arrives, a few ring cycles later.
+
+``outcome`` is the station's own record. It is updated when a command is
+refused by the station, when the core's outcome arrives, and when a command
+ends by reset. When two of these fall in one ring cycle, a refusal by the
+station wins over the core's outcome for an earlier command, which wins over
+outcome 8. A command whose acknowledge arrives in the same cycle as the
+core-reset flag completes normally and keeps its outcome.
 
 So a host that writes a command and then polls ``STATUS`` sees busy until the
 core's answer is known, and never a state from before the command.
@@ -322,7 +333,8 @@ with its own clearing dump (specification, section 4.4).
 
 The core raises its reset flag toward the ring at once. After the core reset
 ends, the flag stays set until the core sees the synchronized request low,
-and the core accepts no request while the flag is set. Meanwhile the station:
+and for at least 16 core cycles so that the ring sees even a one-cycle reset.
+The core accepts no request while the flag is set. Meanwhile the station:
 
 * keeps forwarding frames and answering register accesses,
 * reads ``state`` as 4,
@@ -338,8 +350,9 @@ reset.
 --------------------
 
 A ring reset returns the setup registers and ``outcome`` to their reset
-values, drops any pending command, and holds ``ring_out_valid`` low for its
-duration. Frames that arrive during it are dropped. A capture or search in
+values, drops a command that is still waiting in the station, and holds
+``ring_out_valid`` low for its duration. A command whose request is already
+raised has been taken by the core and runs, and the station forgets it. Frames that arrive during it are dropped. A capture or search in
 progress continues, and the result stream is not affected.
 
 The station raises its reset flag toward the core at once. The core ignores
@@ -354,5 +367,6 @@ A frame that arrives in the first ``clk_ring`` cycle after the ring reset has
 ended at the station is executed normally. A sample, a ``res_ready`` or a
 command that arrives in the first cycle after the core reset has ended is
 treated as in the idle engine. A command is refused with ``outcome`` 6 until
-the synchronized core-reset flag has cleared in the ring domain, which takes
-up to three ``clk_ring`` cycles after the core has seen the request low.
+the synchronized core-reset flag has cleared in the ring domain. That takes
+up to three ``clk_ring`` cycles after the later of the core seeing the
+request low and the 16th core cycle after the reset.
