@@ -164,3 +164,29 @@ was settled in the interface document before the RTL was written.
      - From the cycle in which a command is taken until that command's own
        snapshot arrives, ``state`` reads busy (interface, section 5.3).
      - ``commands`` run
+
+3. Changes After the Reviews
+============================
+
+One change to the plan's lane was made after the reviews. It is listed here
+with the hazard it carries, and it has not been through a review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Change and hazard
+     - Severity
+     - Handling
+     - Covered by
+   * - DR-14
+     - Each lane adds the product plus 9 and starts from −368,280, so that
+       the upper accumulator bits only increment (specification, section
+       4.3). The result is exact only if every millisecond adds exactly
+       40,920 terms, so a lane that missed or repeated a valid cycle, or an
+       abort that left a partial sum, would be off by a multiple of 9.
+     - medium
+     - Lanes add only on the broadcast valid bit, and every abort and
+       search start ends with a clearing dump that reloads the start value.
+     - ``workload`` and ``abort`` runs, bit for bit against the model

@@ -199,7 +199,9 @@ Value    Outcome
 9        refused: search start with an invalid Doppler range
 =======  ====================================================================
 
-A Doppler range is valid when -10 ≤ first ≤ last ≤ 10. An abort is always
+A Doppler range is valid when -10 ≤ first ≤ last ≤ 10. A start is checked
+for a capture, a search and waiting results (outcomes 3, 4 and 5) before its
+Doppler range (outcome 9). An abort is always
 accepted. An abort when the engine is idle changes nothing. A capture arm
 while results are waiting is accepted, and the waiting results stay.
 
@@ -310,6 +312,7 @@ Requests                                    Outcome
 ==========================================  ==================================================
 capture arm during a search                 refused, ``outcome`` 2, the search continues
 search start during a capture               refused, ``outcome`` 3, the capture continues
+capture arm during a capture                accepted, the capture starts again
 search start during a search                refused, ``outcome`` 4
 search start while results are waiting      refused, ``outcome`` 5, the results stay
 any command while one is in flight          refused, ``outcome`` 7

@@ -33,7 +33,7 @@ Figure                 Formula                         LANES=192
 L5 lanes               ``LANES``                       192
 L1 lanes               ⌊(LANES + 4)/10⌋ + 1            20
 L1 partner of lane k   ⌊(k + 5)/10⌋                    0 to 19
-L5 code line length    2 × LANES                       384
+L5 code line length    2 × LANES − 1                   383
 L1 code line length    20 × (L1 lanes − 1) + 1         381
 Samples a pass         81,840                          81,840
 Pass interval limit    82,500 cycles                   82,500
@@ -284,8 +284,13 @@ sample 81,839) the sequencer raises the stall for a dump. While the stall is
 high, every pipeline stage from the reader's sample register to the broadcast
 registers holds, and the lanes of each band form a shift chain that moves the
 accumulators one lane a cycle toward the chain tail and into the band's grid
-macro. Zeros enter at the chain head, so the accumulators are clear when the
-stall falls. There is no other cause of stall during a pass.
+macro. There is no other cause of stall during a pass.
+
+Each lane adds the product plus 9, a term of 0 to 18, to a 22-bit
+accumulator, so that the upper 17 bits only increment and the add stays off
+the broadcast path. The constant −40,920 × 9 = −368,280 enters at the chain
+head during a dump, so after the 40,920 terms of a millisecond each
+accumulator holds the exact sum of section 3.5.
 
 The stall is one register in the sequencer. Every register it reaches obeys
 it in the next cycle. The stall, broadcast and code-line nets carry no timing
@@ -295,8 +300,11 @@ exception.
 ----------------------------------
 
 The accumulators have no reset. At every search start, and as the last step
-of every abort, the sequencer runs one clearing dump: the stall is high for
-``LANES`` cycles with grid writes off.
+of every abort of a capture or a search, the sequencer runs one clearing
+dump with grid writes off. The stall is high for ``LANES`` cycles, or for
+half the L1 code line rounded up where that is longer (``LANES`` ending in
+0, 6, 7, 8 or 9), so that the clearing dump also fills the whole L1 line.
+``state`` reads searching during the clearing dump of an abort.
 
 At a search start the clearing dump also fills both code lines. The
 generators are first stepped to the phase that is 2 × LANES samples before
