@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# amphibole_acq.toml
+# Sign-off configuration of the amphibole_acq block
+# ----------------------------------------------------------------------------
+
+include  = "signoff/amphibole_acq.limits.toml"
+design   = "design.json"
+patience = 3                            # about 90,000 cells in one level
+
+[files]
+synth = "build/synth/amphibole_acq.v"
+def   = "build/flow/results/asap7/amphibole_acq/base/6_final.def"
+gds   = "build/flow/results/asap7/amphibole_acq/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Our own models write plainly and drive X on a cycle without a read.
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/amphibole_acq.sdc"]
+vars = { ACQ_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/amphibole_acq.sdc"]
+vars = { ACQ_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each sampled by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "in shift the synchronizer flops take their scan inputs, so the reset ports reach no flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.ring_request*", "u_ring.ring_reset_flag*"]
+reason = "four-phase command request and ring-reset flag, synchronized into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.acknowledge*", "u_cdc.core_reset_flag*"]
+reason = "four-phase acknowledge and core-reset flag, synchronized into clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = [
+    "u_ring.ring_command*",
+    "u_ring.ring_code*",
+    "u_ring.window_cell*",
+    "u_ring.window_count*",
+    "u_ring.doppler_first*",
+    "u_ring.doppler_last*",
+    "u_ring.detect_shift*",
+    "u_ring.detect_multiplier*",
+]
+reason = "command and setup words held by the station while the request is high, taken by the core under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = [
+    "u_cdc.held_state*",
+    "u_cdc.held_snapshot*",
+    "u_cdc.held_passes*",
+    "u_cdc.held_outcome*",
+]
+reason = "status and outcome held by the core while the acknowledge is high, taken by the station under the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in scan flops and stitches 16 chains; the RTL leaves scan_in unread and scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Feed points are bump footprints on the M9 straps: points along about 16 um of
+# strap under each bump, bumps 50 um apart on each rail and offset by half a
+# pitch between rails.
+# PLACEHOLDER: the power grid script gives the coordinates of VDD and VSS.
+[power]
+workload = "+test=workload +snapshot=tests/cases/workload"
+sources.VDD = []
+sources.VSS = []
