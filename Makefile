@@ -16,6 +16,8 @@ all: synth
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/checks.mk
+include scripts/checks.mk
 -include flow/flow.mk
 
 # ----------------------------------------------------------------------------
