@@ -335,9 +335,11 @@ CFAR, peak list and ``snapshot``, drops ``res_valid`` and ignores
 with its own clearing dump (specification, section 4.4).
 
 The core raises its reset flag toward the ring at once. After the core reset
-ends, the flag stays set until the core sees the synchronized request low,
-and for at least 16 core cycles so that the ring sees even a one-cycle reset.
-The core accepts no request while the flag is set. Meanwhile the station:
+ends, the flag stays set for at least 31 core cycles, and then until the
+station's synchronized copy of the flag has come back to the core and the
+core sees the synchronized request low. So the station always sees the flag,
+even after a one-cycle reset, before the core takes another request. The
+core accepts no request while the flag is set. Meanwhile the station:
 
 * keeps forwarding frames and answering register accesses,
 * reads ``state`` as 4,
@@ -371,5 +373,5 @@ ended at the station is executed normally. A sample, a ``res_ready`` or a
 command that arrives in the first cycle after the core reset has ended is
 treated as in the idle engine. A command is refused with ``outcome`` 6 until
 the synchronized core-reset flag has cleared in the ring domain. That takes
-up to three ``clk_ring`` cycles after the later of the core seeing the
-request low and the 16th core cycle after the reset.
+up to three ``clk_ring`` cycles after the core clears its flag, which it does
+no earlier than the 31st core cycle after the reset.

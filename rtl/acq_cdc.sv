@@ -89,24 +89,33 @@ module acq_cdc (
     // Core reset flag
     // ------------------------------------------------------------------------
 
-    // The flag outlives the reset until the request is seen low, so that a
-    // request raised before the reset is never taken after it. It is also
-    // held for 16 core cycles, more than two ring cycles, so that the ring
-    // sees even a one-cycle reset.
-    logic [3:0] flag_hold;
+    // The flag outlives the reset until the station's copy of it has come
+    // back and the request is seen low. A short reset could otherwise end
+    // before the station sees it, and a command that the station launched
+    // meanwhile would run and still be reported as ended by reset. The hold
+    // count covers one round trip through both synchronizers, so an echo of
+    // an earlier flag is not taken for this one.
+    logic       flag_echo;
+    logic [4:0] flag_hold;
+
+    acq_sync #(.WIDTH(1)) u_sync_flag_echo (
+        .clk (clk_core),
+        .d   (ring_core_reset),
+        .q   (flag_echo)
+    );
 
     always_ff @(posedge clk_core) begin
         if (rst_core) begin
-            flag_hold <= 4'd15;
-        end else if (flag_hold != 4'd0) begin
-            flag_hold <= flag_hold - 4'd1;
+            flag_hold <= 5'd31;
+        end else if (flag_hold != 5'd0) begin
+            flag_hold <= flag_hold - 5'd1;
         end
     end
 
     always_ff @(posedge clk_core) begin
         if (rst_core) begin
             core_reset_flag <= 1'b1;
-        end else if (flag_hold == 4'd0 && !request_sync) begin
+        end else if (flag_hold == 5'd0 && flag_echo && !request_sync) begin
             core_reset_flag <= 1'b0;
         end
     end

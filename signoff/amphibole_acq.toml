@@ -74,6 +74,11 @@ from   = ["u_cdc.acknowledge*", "u_cdc.core_reset_flag*"]
 reason = "four-phase acknowledge and core-reset flag, synchronized into clk_ring"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.u_sync_core_reset.q*"]
+reason = "the station's copy of the core-reset flag, echoed back into clk_core before the flag may clear"
+
+[[crossing]]
 scheme = "qualified"
 from   = [
     "u_ring.ring_command*",
