@@ -30,11 +30,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.67883, "target_ns": 0.67883},
-    {"port": "clk_ring", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.67883,
+      "target_ns": 0.67883
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "amphibole_acq_tb",
     "files": [
@@ -45,26 +63,45 @@
       "tb/amphibole_acq_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +snapshot=tests/cases/workload",
       "+test=ring",
       "+test=capture",
-      "+test=core_reset +snapshot=tests/cases/workload",
-      "+test=ring_reset +snapshot=tests/cases/workload",
-      "+test=abort +snapshot=tests/cases/workload",
-      "+test=backpressure +snapshot=tests/cases/workload",
+      "+test=core_reset +snapshot=tests/cases/edges",
+      "+test=ring_reset",
+      "+test=abort +snapshot=tests/cases/edges",
+      "+test=backpressure +snapshot=tests/cases/edges",
       "+test=edges +snapshot=tests/cases/edges",
-      "+test=commands +snapshot=tests/cases/workload"
+      "+test=saturate +snapshot=tests/cases/saturate",
+      "+test=commands +snapshot=tests/cases/edges"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/acq_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/amphibole_acq.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/amphibole_acq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
