@@ -6,6 +6,7 @@
 # The top Makefile sets TOP, RTL_FILES, SDC_FILE and MACROS.
 
 LIBERTY_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LAYOUT_EXE      := /usr/local/bin/laypnr
 SYNTH_DIR       := build/synth
 SYNTH_NETLIST   := $(SYNTH_DIR)/$(TOP).v
 SYNTH_REFERENCE := $(SYNTH_DIR)/reference.v
