@@ -1,0 +1,217 @@
+# ============================================================================
+# scan_stitch.tcl
+# Location-based stitch of the sixteen scan chains
+# ============================================================================
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set core_chains [expr {$chain_count - 1}]
+
+# ----------------------------------------------------------------------------
+# Clock domain of each scan flop
+# ----------------------------------------------------------------------------
+
+# The clock net is traced back through buffers, inverters and clock gates to
+# its port. Results are kept per net, because thousands of flops share a few.
+set ::port_of_net [dict create]
+
+proc clock_port {net} {
+    upvar #0 port_of_net cache
+    set name [$net getName]
+    if {[dict exists $cache $name]} {
+        return [dict get $cache $name]
+    }
+    set port ""
+    foreach bterm [$net getBTerms] {
+        set port [$bterm getName]
+    }
+    if {$port eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[regexp {^ICG} $master]} {
+                set port [clock_port [[$driver findITerm CLK] getNet]]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                set port [clock_port [[$driver findITerm A] getNet]]
+            }
+        }
+    }
+    dict set cache $name $port
+    return $port
+}
+
+# ----------------------------------------------------------------------------
+# Flops by domain
+# ----------------------------------------------------------------------------
+
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    lassign [$inst getLocation] x y
+    set entry [list $inst $x $y [string match SDFL* [[$inst getMaster] getName]]]
+    switch -- $port {
+        clk_core { lappend core_flops $entry }
+        clk_ring { lappend ring_flops $entry }
+        default  { error "scan_stitch.tcl: [$inst getName] is clocked from '$port'" }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+# A chain climbs the west half of its strip and comes back down the east
+# half, so that both ends lie near its pins on the south edge. Falling-edge
+# flops head the chain, which then needs no lockup latch, because a chain
+# never mixes clocks.
+proc order_strip {entries} {
+    set entries   [lsort -integer -index 1 $entries]
+    set half      [expr {[llength $entries] / 2}]
+    set climbing  [lsort -integer -increasing -index 2 [lrange $entries 0 [expr {$half - 1}]]]
+    set returning [lsort -integer -decreasing -index 2 [lrange $entries $half end]]
+    set ordered   [concat $climbing $returning]
+    return [concat [lsearch -all -inline -index 3 $ordered 1] [lsearch -all -inline -index 3 $ordered 0]]
+}
+
+# A chain must not end on the first stage of a synchronizer, whose output
+# would then drive the scan output as well as the second stage.
+proc is_first_stage {entry} {
+    return [regexp {\.meta(\\?\[\d+\\?\])?(\$|$)} [[lindex $entry 0] getName]]
+}
+
+proc settle_tail {entries} {
+    set last [expr {[llength $entries] - 1}]
+    for {set index $last} {$index >= 0 && [is_first_stage [lindex $entries $index]]} {incr index -1} {}
+    if {$index < 0} {
+        error "scan_stitch.tcl: a chain of synchronizer first stages only"
+    }
+    set tail    [lindex $entries $index]
+    set entries [lreplace $entries $index $index]
+    return [linsert $entries end $tail]
+}
+
+# A net held against repair, such as the stall trunk, is freed only for the
+# moment of the connection.
+proc connect_held {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+
+set chains {}
+set core_flops [lsort -integer -index 1 $core_flops]
+set total [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last  [expr {($chain + 1) * $total / $core_chains - 1}]
+    lappend chains [settle_tail [order_strip [lrange $core_flops $first $last]]]
+}
+lappend chains [settle_tail [order_strip $ring_flops]]
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+set tie_cells {}
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set entries [lindex $chains $chain]
+
+    # Scan input
+    set input_term [$block findBTerm "scan_in\[$chain\]"]
+    set input_net  [$input_term getNet]
+    if {$input_net eq "NULL"} {
+        set input_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $input_term connect $input_net
+    }
+    # An input buffer from port buffering passes the chain on.
+    set loads [$input_net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set input_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    set previous $input_net
+
+    foreach entry $entries {
+        set inst [lindex $entry 0]
+        set output_net [[$inst findITerm QN] getNet]
+        if {$output_net eq "NULL"} {
+            set output_net [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $output_net
+        }
+        connect_held [$inst findITerm SI] $previous
+        set previous $output_net
+    }
+
+    # Scan output, freed from its tie and driven by a buffer beside the tail
+    set output_term [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$output_term getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+        $output_term connect $port_net
+    }
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend tie_cells [$iterm getInst]
+            $iterm disconnect
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    connect_held [$buffer findITerm A] $previous
+    [$buffer findITerm Y] connect $port_net
+    lassign [lindex $entries end] - tail_x tail_y
+    $buffer setLocation $tail_x $tail_y
+    $buffer setPlacementStatus PLACED
+
+    puts [format "scan_stitch.tcl: chain %2d  %5d flops" $chain [llength $entries]]
+}
+
+# Drivers left without loads
+proc load_count {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        }
+    }
+    return $loads
+}
+
+set removed 0
+while {[llength $tie_cells] > 0} {
+    set inst [lindex $tie_cells 0]
+    set tie_cells [lrange $tie_cells 1 end]
+    if {[load_count $inst] > 0} {
+        continue
+    }
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend tie_cells [$iterm getInst]
+            }
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            $iterm disconnect
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+}
+puts "scan_stitch.tcl: $chain_count chains stitched, $removed tie and buffer cells removed"
