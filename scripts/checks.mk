@@ -21,3 +21,17 @@ stall-slack:
 checks: vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist scan-shift
 
 .PHONY: vt-share clock-skew stall-slack checks
+
+# ----------------------------------------------------------------------------
+# IR estimate at placement
+# ----------------------------------------------------------------------------
+
+IR_DEF ?= build/flow/orfs/results/asap7/amphibole_acq/base/3_6_place_repair_timing.def
+
+ir-estimate:
+	mkdir -p build/checks
+	IR_DEF=$(IR_DEF) openroad -no_init -threads 4 -exit scripts/ir_estimate.tcl \
+	    > build/checks/ir_estimate.log 2>&1
+	grep -E 'Total  |Percentage drop|Worstcase IR drop|Average IR drop' build/checks/ir_estimate.log
+
+.PHONY: ir-estimate
