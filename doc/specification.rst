@@ -133,14 +133,14 @@ shift toward the higher stage. The new s1 is the feedback and the output is
 the last stage. A chip of bit value 0 has the value +1, and a chip of bit
 value 1 has the value −1.
 
-===========  ======  ====================================  ====================
-Register     Stages  Feedback                              Initial state
-===========  ======  ====================================  ====================
-C/A G1       10      s3 ⊕ s10                              all ones
-C/A G2       10      s2 ⊕ s3 ⊕ s6 ⊕ s8 ⊕ s9 ⊕ s10          ``CODE[9:0]``
-Q5 XA        13      s9 ⊕ s10 ⊕ s12 ⊕ s13                  all ones
-Q5 XB        13      s1 ⊕ s3 ⊕ s4 ⊕ s6 ⊕ s7 ⊕ s8 ⊕ s12 ⊕ s13  ``CODE[22:10]``
-===========  ======  ====================================  ====================
+===========  ======  ==========================================  ====================
+Register     Stages  Feedback                                    Initial state
+===========  ======  ==========================================  ====================
+C/A G1       10      s3 ⊕ s10                                    all ones
+C/A G2       10      s2 ⊕ s3 ⊕ s6 ⊕ s8 ⊕ s9 ⊕ s10                ``CODE[9:0]``
+Q5 XA        13      s9 ⊕ s10 ⊕ s12 ⊕ s13                        all ones
+Q5 XB        13      s1 ⊕ s3 ⊕ s4 ⊕ s6 ⊕ s7 ⊕ s8 ⊕ s12 ⊕ s13     ``CODE[22:10]``
+===========  ======  ==========================================  ====================
 
 Stage i of G2 is ``CODE[i−1]`` and stage i of XB is ``CODE[9+i]``. Chip 0 is
 formed from the initial states, and each register shifts once a chip. The
@@ -355,3 +355,407 @@ in bits 53:32. The L1 grid is single-port and shared by the dump and the
 combiner, so a dump write has priority and the combiner waits. The CFAR row
 buffers are two 256x32 macros, one for each pass parity, holding E(k) in bits
 28:0.
+
+5. Sizes and Budgets
+====================
+
+5.1 Cells
+---------
+
+The lanes set the size of the block. Synthesis of the RTL at ``LANES`` = 192,
+with each unit kept as a module, gave the counts below at the slow corner,
+before scan insertion and layout.
+
+=========================  =======  ===========
+Unit                       Cells    Per lane
+=========================  =======  ===========
+L5 lane array              51,238   267
+L1 lane array              6,375    319
+all other units            17,619
+all units                  75,232
+=========================  =======  ===========
+
+A lane's share includes its part of the code line, of the broadcast copies
+and of the clock gates. The flat netlist that layout takes has 74,711 cells,
+15,012 of them registers, and 41,520 µm² of area with the macros. An L5 lane
+together with its tenth of an L1 lane costs about 300 cells.
+
+``LANES`` is set from this count to come nearest 80,000 placed cells. The
+placement of an earlier netlist grew from 70,648 synthesized to 73,424
+placed cells (3.9%) through repair and port buffers, before any clock tree.
+The same growth puts the present netlist near 77,600 placed cells, and the
+clock tree and the hold repair at the fast corner add to that.
+``LANES`` therefore stays at 192. The placed count of the signed-off layout
+decides, and it is kept in the table of runs.
+
+5.2 Outline
+-----------
+
+The outline is fixed at 63% utilization of the notched core, counting the
+synthesized cells, the tap cells and the macros. The macro area is listed
+below.
+
+======================  =====  ==============  ==========
+Macro                   Count  Size (µm)       Area (µm²)
+======================  =====  ==============  ==========
+``fakeram7_256x256``    10     33.25 × 84.00   27,930
+``fakeram_256x64``      4      16.72 × 42.00   2,809
+``fakeram7_128x64``     1      16.72 × 21.60   361
+``fakeram7_256x32``     2      8.36 × 42.00    702
+total                   17                     31,802
+======================  =====  ==============  ==========
+
+The height comes from the snapshot array, which must fit below the notch.
+Two macros and a 2.16 µm gap take 170.16 µm, which rounds up to 170.37 µm of
+rows, and a 2.16 µm margin on each side gives 174.69 µm of die below the
+notch. With the notch at 35% of the height, the die is 268.92 µm tall. The
+width then follows from the notched core area that 63% requires, with the
+notch at 40% of the width. ``flow/outline.py`` does this arithmetic from the
+synthesis area report and writes ``flow/outline.mk``. The result for the
+present netlist is given below.
+
+===========================  ===========================
+Figure                       Value
+===========================  ===========================
+cells, synthesized           9,718 µm²
+taps                         134 µm²
+macros                       31,802 µm²
+notched core                 66,155 µm²
+die                          296.568 × 268.920 µm
+notch (north-east corner)    118.584 × 94.230 µm
+notch share                  40.0% of width, 35.0% of height
+notched die                  68,579 µm²
+core inset                   2.16 µm on every edge
+===========================  ===========================
+
+The macros take 48% of the notched core, and the snapshot array alone 42%.
+
+5.3 Pass Interval
+-----------------
+
+Section 4.6 gives the budget of a pass. The RTL spends it as follows at
+``LANES`` = 192.
+
+==================================  =================  ==============
+Part                                Budget (cycles)    RTL (cycles)
+==================================  =================  ==============
+streaming                           81,840             81,840
+two dumps                           384                384
+fill, tail and turnaround           at most 276        14
+total                               at most 82,500     82,238
+==================================  =================  ==============
+
+The RTL's interval is 81,854 + 2 × ``LANES`` cycles, which is 82,302 at the top
+of the range. The testbench measures the interval from outside through
+``STATUS.passes`` and reports 82,266 cycles, which is larger by up to one
+status refresh round trip (about 50 core cycles).
+
+5.4 Broadcast to Accumulator
+----------------------------
+
+The lane path starts at a broadcast register copy and runs through the
+fan-out to about 16 lanes, the code multiply, the add and the shift select
+into the accumulator. It has no timing exception. The budget below uses the
+estimated flop and clock figures of the design review.
+
+==========================================  ==========
+Item                                        ps
+==========================================  ==========
+clock period                                678.83
+setup uncertainty                           −20
+skew across core flops                      −60
+5% derate on the clock paths                about −22
+setup of the accumulator flop               about −23
+clock-to-output and logic before derate     527.5
+clock-to-output                             about −70
+code multiply                               about −40
+fan-out, add and select                     about 420
+==========================================  ==========
+
+The add is a parallel-prefix network sized by timing. Note that the kit's
+scan flop shows about 35 ps of setup at the slow corner in the placed
+design, so the true figure for fan-out, add and select is nearer 405 ps.
+
+5.5 Stall
+---------
+
+The stall path has the same frame as the lane path, with the 40 ps select of
+the stalled register in place of the code multiply. That leaves about 417 ps
+for the buffer tree from the stall register's output. The tree is budgeted
+at 380 ps, so the wire from the stall register to its farthest load must stay
+short. Every register that the stall reaches must lie within about 180 µm
+of the stall register, which sits at the centroid of the lane flops. The
+stall register drives a root buffer, and the root drives the trunk of
+section 6.5, whose net is kept on M5 to M7.
+
+5.6 Supply Drop
+---------------
+
+The static drop on each rail (``VDD`` and ``VSS``) must stay within 3% of the
+supply at the workload's power. The power of the cells comes from the
+``workload`` run, and each macro adds a fixed power as listed below.
+
+======================  =====  ==========  =======
+Macro                   Count  Each        Total
+======================  =====  ==========  =======
+``fakeram7_256x256``    10     1.5 mW      15.0 mW
+other macros            7      0.6 mW      4.2 mW
+all macros              17                 19.2 mW
+======================  =====  ==========  =======
+
+By the estimate of the design review, the lane array draws about 40 mW, or
+2.9 W/mm² at 0.6 density. A mesh fed at single points 50 µm apart would drop
+about 4.9% there, so the feeds are modelled as bump footprints on the M9
+straps (section 6.4) and the lanes are held near 0.5 density.
+
+6. Floorplan
+============
+
+6.1 Regions
+-----------
+
+The block is a rectangle with its north-east corner notched out. The notch
+holds no rows, straps or blockages of the block, so it is free for the
+chip's tracking-channel block. The regions below follow the data flow from
+the sample pins on the west edge to the result pins in the notch.
+
+=======================  ======================================================
+Region                   Contents
+=======================  ======================================================
+snapshot array           south-west, ten 256x256 macros in five columns
+                         (section 6.2)
+lane array               south-east, from 2 µm east of the snapshot array to the
+                         core's east edge and up to the notch, holding the
+                         lanes, code generators, wipe-off, readers, broadcast
+                         registers and the stall register
+north-west leg           grid macros and row buffers at its north edge, and the
+                         capture, sequencer, ring station, combiner, CFAR and
+                         peak list, which are placed without a region
+notch                    empty
+=======================  ======================================================
+
+The lane array region is 99.68 × 170.37 µm (16,982 µm²) for the outline of
+section 5.2.
+
+6.2 Macros
+----------
+
+A script finds the macros by master and places them on the manufacturing
+grid at R0 or MY only. The kit's macros carry their pins on the west edge at
+R0, and MY puts them on the east edge. The snapshot columns are given below, with
+the lower-left corner of each column.
+
+=======  ===========  ======  =========================================
+Column   x (µm)       Orient  Gap to the east
+=======  ===========  ======  =========================================
+0        2.16         MY      10 µm pin channel, facing column 1
+1        45.41        R0      2.16 µm, back to back with column 2
+2        80.82        MY      10 µm pin channel, facing column 3
+3        124.07       R0      2.16 µm, back to back with column 4
+4        159.48       MY      2 µm keep-out, pins facing the lane array
+=======  ===========  ======  =========================================
+
+Column N holds bank N of both bands, with ``u_snap_l5.g_bank[N]`` at
+y = 2.16 µm and ``u_snap_l1.g_bank[N]`` above it at y = 88.32 µm. The array
+ends at x = 192.73 µm.
+
+The four L5 grid macros (``u_grid_l5.g_macro[0..3]``) form two rows of a
+mirrored pair at the north core edge, their east side 20 µm short of the
+notch so that the ring station keeps the strip beside the ring pins. The two
+CFAR row buffers (``u_cfar.g_row[0..1]``) form a mirrored pair west of them,
+and the L1 grid macro (``u_grid_l1``) sits under the row buffers. Every macro
+has a 2 µm halo for placement and for the power grid.
+
+6.3 Pins
+--------
+
+Pins are placed by script from ``flow/pin_order.cfg``, which gives the order
+bit by bit. West edges run from south to north and south edges from west to
+east, and each edge's pins are centred on it. The edges are listed below.
+
+===============  ============================  =====  =========  ======================
+Edge             Position                      Layer  Pitch      Ports in order
+===============  ============================  =====  =========  ======================
+west             x = 0, beside the north-west  M4     4.800 µm   ``smp_valid``,
+                 leg                                             ``smp_data[0:7]``,
+                                                                 ``clk_core``,
+                                                                 ``rst_core_n``
+notch west       west edge of the notch        M4     0.864 µm   ``ring_in_valid``,
+                                                                 ``ring_in_frame[0:47]``,
+                                                                 ``clk_ring``,
+                                                                 ``rst_ring_n``,
+                                                                 ``ring_out_valid``,
+                                                                 ``ring_out_frame[0:47]``
+notch south      south edge of the notch       M5     1.536 µm   ``res_ready``,
+                                                                 ``res_valid``,
+                                                                 ``res_data[0:63]``
+south            y = 0                         M5     8.400 µm   ``scan_en``, then
+                                                                 ``scan_in[N]`` and
+                                                                 ``scan_out[N]`` for
+                                                                 N = 0 to 15
+===============  ============================  =====  =========  ======================
+
+Each of the 210 pins is 0.024 µm wide and reaches 0.096 µm into the die
+from its edge.
+
+6.4 Power Grid
+--------------
+
+The grid is built from the layers below. The pitch of a strap is the
+distance between two straps of the same rail.
+
+=====  ============  ===========  ==============================================
+Layer  Width (µm)    Pitch (µm)   Use
+=====  ============  ===========  ==============================================
+M1     0.018         row          rails along the rows
+M2     0.018         row          rails along the rows
+M5     0.120         5.4          straps over the cells and across the macros
+M6     0.288         5.4          straps
+M7     0.544         16.67        under the M9 straps, carrying the mesh to M6
+M8     1.600         8.33         mesh
+M9     3.200         16.67        mesh and feed points
+=====  ============  ===========  ==============================================
+
+The macros carry their supply pins on M4 and are joined to the M5 straps
+that cross them. The vias between M6 and M7 and between M8 and M9 are spread
+to a cut pitch that meets the cut spacing rules.
+
+Bumps stand 50 µm apart on each rail, with the ground bumps offset by 25 µm
+in x and y, so three M9 straps of each rail fall in one bump pitch. For the
+drop analysis, each bump feeds its rail at points every 2 µm along 16 µm of
+the M9 strap under it. ``flow/bump_sources.py`` writes these points from the
+placed layout.
+
+6.5 Placement
+-------------
+
+The registers of the lanes, code generators, wipe-off and readers, and the
+logic in their fan-in, are held in the lane array region during global
+placement at a target density of 0.55, which left the region at 51% density
+in the first placement. The region is removed after global placement,
+because repair buffers belong to no group and the legalizer would push them
+out of the region, far from their loads.
+
+After global placement a script moves the stall register to the centroid of
+the lane flops and rebuilds its fan-out as a trunk. The loads are split into
+16 groups by location, and each group gets a ``BUFx12f`` for the loads of the
+register's polarity and an ``INVx11`` for the others, at the group's centre.
+A ``BUFx16f`` beside the register drives the 32 trunk cells. The trunk net is
+held against repair and routed on M5 to M7, and repair builds the leaves.
+
+Signals are routed on M2 to M7. M8 and M9 carry power only.
+
+7. Clocking
+===========
+
+7.1 Clock Trees
+---------------
+
+Each clock has one buffer tree from its port, with the sinks listed below.
+Periods and uncertainties are those of section 2.
+
+=============  =====================================================  ===========
+Clock          Sinks                                                  Skew
+=============  =====================================================  ===========
+``clk_core``   every core register, 41 clock gates, the clock pins    60 ps
+               of the 17 macros
+``clk_ring``   the ring station, the setup and status registers and
+               the synchronizers into ``clk_ring``
+=============  =====================================================  ===========
+
+The skew limit holds across all core flops, the lanes included, because skew
+between the broadcast registers, the stall register and the accumulators
+counts against sections 5.4 and 5.5. The macro clock pins are taken off the
+clock before the tree is built and hung on register leaves afterwards. A
+separate macro tree would arrive much earlier than the register tree and
+cost hold buffers on every macro input. The port budgets are counted from
+the mean clock arrival at the registers, so the constraints are read again
+once the tree stands. Hold is repaired at the fast corner, and the macro
+inputs need about 50 ps of hold.
+
+7.2 Resets
+----------
+
+Each reset port is sampled by a two-flop synchronizer in its own domain and
+then registered once more for each region, as listed below.
+
+================  ===================  =============  =====================================
+Port              Synchronizer         Clock          Registered copies
+================  ===================  =============  =====================================
+``rst_core_n``    ``u_rst_core_sync``  ``clk_core``   ``rst_front``, ``rst_lanes``,
+                                                      ``rst_seq``, ``rst_back``,
+                                                      ``rst_control``
+``rst_ring_n``    ``u_rst_ring_sync``  ``clk_ring``   ``rst_ring``
+================  ===================  =============  =====================================
+
+The reset ports reach only the first synchronizer stage. That path is bounded
+to one core period and has no hold check, because the port may change at any
+time.
+
+7.3 Crossings
+-------------
+
+Every signal between the two clocks passes one of the synchronizers below,
+or is a held word that the far side takes under a synchronized signal.
+
+==============================  ============  =====================================
+Synchronizer                    Into          Signal
+==============================  ============  =====================================
+``u_cdc.u_sync_request``        ``clk_core``  command and refresh request
+``u_cdc.u_sync_ring_reset``     ``clk_core``  ring-reset flag
+``u_cdc.u_sync_acknowledge``    ``clk_ring``  acknowledge
+``u_cdc.u_sync_core_reset``     ``clk_ring``  core-reset flag
+``u_cdc.u_sync_flag_echo``      ``clk_core``  station's copy of the core-reset flag
+==============================  ============  =====================================
+
+The command and setup words of the station, and the status and outcome words
+of the core, are held while the request or acknowledge is high. Paths between
+the clocks are bounded to one core period without hold, which keeps every
+bit of a held word within one core cycle.
+
+7.4 Scan
+--------
+
+The layout swaps every flip-flop for its scan twin after the floorplan and
+stitches 16 chains after global placement. Chains 0 to 14 hold the
+``clk_core`` flops, split evenly by x into 15 strips, and chain 15 holds the
+``clk_ring`` flops, so no chain mixes clocks. A chain climbs the west half
+of its strip and returns down the east half, so both ends lie near its pins
+on the south edge. Falling-edge flops head a chain, which therefore needs no
+lockup latch. A chain never ends on the first stage of a synchronizer, and a
+buffer beside the tail drives ``scan_out``.
+
+In ``shift`` mode ``scan_en`` is 1, both clocks run at 10 ns and the scan ports
+have 2.0 ns budgets. In ``func`` mode ``scan_en`` is 0 and the scan ports carry
+the budgets of the core ports (305 ps in, 270 ps out), counted on ``clk_core``
+for chains 0 to 14 and on ``clk_ring`` for chain 15.
+
+7.5 Clock Gating
+----------------
+
+The 41 clock gates are the kit's integrated gate behind ``acq_clock_gate``,
+all on ``clk_core``. Their test enable is ``scan_en``, so every gate is open in
+``shift``. They are listed below.
+
+==================  =====  ==========================================
+Unit                Gates  Gated registers
+==================  =====  ==========================================
+``u_lanes_l5``      25     accumulators and code line of each of 12
+                           groups, and the dump chain
+``u_lanes_l1``      5      the same for 2 groups, and the dump chain
+``u_reader_l1/l5``  2      word register
+``u_capture``       1      packing register
+``u_grid_l5/l1``    4      write and read-capture registers
+``u_combine``       1      working registers
+``u_cfar``          1      working registers
+``u_peaks``         2      detection and list registers
+==================  =====  ==========================================
+
+8. Verification and Sign-off
+============================
+
+The block is verified against a Python reference model with a self-checking
+testbench, and signed off with the installed sign-off command configured in
+``signoff/amphibole_acq.toml``. The project's own checks cover the targets that
+the command does not measure. The Amphibole-ACQ verification document gives
+the runs, the checks, their results and what has not been run.
