@@ -19,6 +19,7 @@ include tools/tools.mk
 include tools/checks.mk
 include scripts/checks.mk
 -include flow/flow.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -43,7 +44,159 @@ check-bench:
 check-early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF) --early $(SYNTH_NETLIST) --out build/signoff_early_synth
 
+# ----------------------------------------------------------------------------
+# Step runner
+# ----------------------------------------------------------------------------
+
+# Runs make on each step in turn, each with its own log under the folder, and
+# prints one line a step. Arguments: folder, steps, stop (1 stops at the first
+# failure, 0 runs every step and fails at the end).
+define run_steps
+	@mkdir -p $(1); rm -f $(1)/steps.txt; \
+	failed=0; \
+	for step in $(2); do \
+		if [ $$failed -ne 0 ] && [ $(3) -eq 1 ]; then \
+			echo "STEP $$step NOT_RUN" | tee -a $(1)/steps.txt; continue; \
+		fi; \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; \
+		status=$$?; \
+		seconds=$$(( $$(date +%s) - start )); \
+		grep -hE '^(SIGNOFF|FLOW_CHECK|RESET_CHECK|SCAN_SHIFT|HANDOFF|EQCHECK)|Verdict|^[0-9]+ passed|FAIL' $(1)/$$step.log | tail -n 8; \
+		if [ $$status -eq 0 ]; then \
+			echo "STEP $$step PASS $$seconds s" | tee -a $(1)/steps.txt; \
+		else \
+			tail -n 30 $(1)/$$step.log; \
+			echo "STEP $$step FAIL $$seconds s, log $(1)/$$step.log" | tee -a $(1)/steps.txt; \
+			failed=1; \
+		fi; \
+	done; \
+	echo "$$(grep -c ' PASS ' $(1)/steps.txt) passed, $$(grep -vc ' PASS ' $(1)/steps.txt) failed"; \
+	exit $$failed
+endef
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Steps that need only the sources come first, so that a layout miss does not
+# hide them. The flow runs through detailed routing. Until the routing target
+# exists it runs as far as placement, and the flow check then fails.
+CI_DIR         := build/ci
+CI_FLOW_STAGES ?= flow-place flow-cts flow-route
+CI_DATABASE    ?= $(FLOW_RESULTS)/5_route.odb
+CI_PLACED      ?= $(FLOW_RESULTS)/3_6_place_repair_timing
+CI_STEPS       := ci-model ci-reset ci-function ci-synth ci-flow ci-early ci-floorplan \
+                  ci-flow-check ci-eqcheck
+
+ci:
+	$(call run_steps,$(CI_DIR),$(CI_STEPS),1)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-model:
+	python3 model/test_model.py
+
+ci-reset:
+	$(MAKE) reset-check-rtl
+
+ci-function:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/signoff_function
+
+ci-synth:
+	$(MAKE) synth
+
+ci-flow:
+	if grep -q '^flow-route:' flow/flow.mk; then \
+		for stage in $(CI_FLOW_STAGES); do $(MAKE) $$stage || exit 1; done; \
+	else \
+		echo "no target flow-route, so the flow runs to placement"; \
+		$(MAKE) flow-place; \
+	fi
+
+ci-early:
+	@test -f $(CI_PLACED).odb || { echo "SIGNOFF FAIL missing $(CI_PLACED).odb"; exit 1; }
+	FLOW_RESULTS=$(FLOW_RESULTS) STAGE=$(notdir $(CI_PLACED)) \
+		$(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+	signoff run $(SIGNOFF) --early $(CI_PLACED).def --out $(CI_DIR)/signoff_early
+
+ci-floorplan:
+	$(MAKE) flow-check
+
+# Both modes are read in sessions of their own, side by side.
+ci-flow-check:
+	@test -f $(CI_DATABASE) || { echo "FLOW_CHECK FAIL missing $(CI_DATABASE)"; exit 1; }
+	rm -rf $(CI_DIR)/flow_check
+	mkdir -p $(CI_DIR)/flow_check
+	-pids=""; \
+	for mode in func shift; do \
+		env ROOT_DIR=$(CURDIR) CI_DB=$(CI_DATABASE) CI_SDC=$(CURDIR)/$(SDC_FILE) CI_MODE=$$mode \
+			CI_REPORT=$(CURDIR)/$(CI_DIR)/flow_check/report_$$mode.txt \
+			$$( [ $$mode = func ] && echo CI_NETLIST=$(CURDIR)/$(CI_DIR)/flow_check/final.v ) \
+			$(LAYOUT_EXE) -exit -no_init -threads 4 scripts/ci_flow_report.tcl \
+			> $(CI_DIR)/flow_check/$$mode.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done
+	python3 scripts/ci_flow_check.py --reports $(CI_DIR)/flow_check \
+		--flow-logs $(FLOW_WORK)/logs/asap7/$(TOP)/base \
+		--flow-reports $(FLOW_WORK)/reports/asap7/$(TOP)/base
+
+# The flow stitches the scan chains, so the scan outputs are taken off a copy
+# of the netlist and of the reference, and scan_en is held at 0.
+CI_EQ_DIR := $(CI_DIR)/eqcheck
+CI_NETLIST = $(CI_DIR)/flow_check/final.v
+
+ci-eqcheck:
+	@test -f $(CI_NETLIST) || { echo "EQCHECK FAIL missing $(CI_NETLIST)"; exit 1; }
+	mkdir -p $(CI_EQ_DIR)
+	python3 scripts/ci_strip_ports.py --top $(TOP) --port scan_out \
+		$(CI_NETLIST) $(CI_EQ_DIR)/netlist.v
+	python3 scripts/ci_strip_ports.py --top $(TOP) --port scan_out \
+		$(SYNTH_REFERENCE) $(CI_EQ_DIR)/reference.v
+	cp $(SYNTH_REFERENCE).boxes $(CI_EQ_DIR)/reference.v.boxes
+	$(MAKE) eqcheck EQ_NETLIST=$(CI_EQ_DIR)/netlist.v SYNTH_REFERENCE=$(CI_EQ_DIR)/reference.v \
+		EQ_DIR=$$(readlink -f build)/ci/eqcheck/run
+
+.PHONY: ci ci-steps $(CI_STEPS)
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# The build steps stop at the first failure. After them every check runs, and
+# the target fails at the end if any did. The own checks read the final DEF
+# and the netlist that sign-off writes from it.
+SIGNOFF_DIR         := build/signoff_full
+SIGNOFF_FLOW_TARGET ?= flow
+SIGNOFF_ECO_TARGET  ?= $(if $(shell grep -s '^flow-eco:' flow/flow.mk),flow-eco)
+SIGNOFF_CHECKS      := vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist scan-shift
+SIGNOFF_SETTINGS    := FINAL_DEF=$(FLOW_RESULTS)/6_final.def \
+                       RESET_NETLIST=build/signoff/$(TOP)/layout/final.v
+
 signoff:
+	mkdir -p build
+	$(call run_steps,$(SIGNOFF_DIR)/build,signoff-synth signoff-flow $(SIGNOFF_ECO_TARGET),1)
+	$(call run_steps,$(SIGNOFF_DIR)/checks,signoff-run $(addprefix signoff-,$(SIGNOFF_CHECKS)) handoff,0)
+
+signoff-synth:
+	$(MAKE) synth
+
+signoff-flow:
+	$(MAKE) $(SIGNOFF_FLOW_TARGET)
+
+signoff-run:
 	signoff run $(SIGNOFF) -j 4
 
-.PHONY: all synth check-config check-design check-bench check-early-synth signoff
+$(addprefix signoff-,$(SIGNOFF_CHECKS)):
+	$(MAKE) $(SIGNOFF_SETTINGS) $(patsubst signoff-%,%,$@)
+
+# ----------------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------------
+
+clean:
+	rm -rf build/*
+
+.PHONY: signoff signoff-synth signoff-flow signoff-run $(addprefix signoff-,$(SIGNOFF_CHECKS)) clean
