@@ -78,7 +78,8 @@
       "+test=backpressure +snapshot=tests/cases/edges",
       "+test=edges +snapshot=tests/cases/edges",
       "+test=saturate +snapshot=tests/cases/saturate",
-      "+test=commands +snapshot=tests/cases/edges"
+      "+test=commands +snapshot=tests/cases/edges",
+      "+test=spread +snapshot=tests/cases/spread"
     ]
   },
   "spec": "doc/specification.rst",

@@ -147,8 +147,10 @@ was settled in the interface document before the RTL was written.
      - The clearing dump at a search start also fills both code lines with
        2 × ``LANES`` fresh samples, after the generators are stepped to the
        matching earlier phase (specification, section 4.4).
-     - ``abort`` run, where the new search follows another with a different
-       code phase, bit for bit
+     - ``edges`` and ``spread`` runs (the first search after power-up) and
+       the ``core_reset`` run (a search after a reset mid-pass), each of
+       which failed with the refill removed from a copy of the RTL, while
+       the ``abort`` run did not
    * - DR-12
      - A start written while results are unread could hold the handshake
        until the list drains, so setup writes and aborts are locked out.

@@ -196,7 +196,26 @@ def cases():
         "energies, lanes 99 to 101 a slightly higher one. Lane 161 meets a "
         "full list whose last entry has its energy, so it does not enter.")
 
-    return [workload, edges, capture, saturate]
+    # Eight isolated peaks, 24 lanes apart, with strengths that rise along
+    # the window. The signs are held so that no peak is cut by a sign change
+    # inside a millisecond, and the list then holds the eight main peaks.
+    spread_first = 14000
+    spread = Case(
+        "spread", 53,
+        search_setup(first_cell=spread_first, windows=1, first_bin=6,
+                     last_bin=6, shift=7, multiplier=96),
+        [
+            Signal(f"S{index + 1}", SEARCH_G2, SEARCH_XB,
+                   spread_first + 4 + 24 * index, 3000.0 + 40.0 * (index - 4),
+                   0.045 + 0.004 * index, 0.10 + 0.01 * index,
+                   signs=(1, 1, 1))
+            for index in range(8)
+        ] + interferers(spread_first),
+        "One window by one bin with eight peaks on L5 lanes 4, 28, 52, 76, "
+        "100, 124, 148 and 172, whose L1 partners are all different, so "
+        "that sixteen lanes each show in a beat of their own.")
+
+    return [workload, edges, capture, saturate, spread]
 
 
 # ----------------------------------------------------------------------------

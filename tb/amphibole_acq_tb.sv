@@ -960,15 +960,21 @@ module amphibole_acq_tb;
     // Test: core_reset
     // ========================================================================
 
-    // Each step starts from the same handshake phase: an abort on the idle
-    // engine ends one handshake, and the refresh that follows it runs at a
-    // fixed distance. A dry run finds how many reads the command stays busy,
-    // and the core reset is then swept from the cycle the command is taken
-    // to just after the station has its answer, which covers a reset before
-    // the request, between the core's acknowledge and the station seeing it,
-    // and after the handshake.
+    // Each step starts from the same handshake phase: a start refused for
+    // its Doppler range ends one handshake on the idle engine, and the
+    // refresh that follows it runs at a fixed distance. A dry run finds how
+    // many reads the command stays busy, and the core reset is then swept
+    // from the cycle the command is taken to just after the station has its
+    // answer, which covers a reset before the request, between the core's
+    // acknowledge and the station seeing it, and after the handshake.
+    //
+    // The refusal also leaves outcome 9 behind, so a command that the reset
+    // ended without setting outcome 8 shows as a stale outcome.
     task automatic lock_phase();
         abort_run("phase lock");
+        expect_write(REG_DOPPLER, 32'h0000_0102, WRITE_DONE, "phase lock");
+        expect_command(COMMAND_START, OUTCOME_BAD_DOPPLER, STATE_IDLE, "phase lock");
+        expect_write(REG_DOPPLER, setup_words[2], WRITE_DONE, "phase lock");
         wait_ring(3);
     endtask
 
@@ -1026,7 +1032,7 @@ module amphibole_acq_tb;
             end else begin
                 accepted++;
                 check(outcome_of(status) == OUTCOME_ACCEPTED,
-                      $sformatf("%s: outcome %0d (STATUS %08h)", what, outcome_of(status), status));
+                      $sformatf("%s: outcome %0d, expected 1 or 8 (STATUS %08h)", what, outcome_of(status), status));
             end
             check_no_beats(what);
             if (state_of(status) != STATE_IDLE)
@@ -1254,6 +1260,16 @@ module amphibole_acq_tb;
         start_search(what);
         abort_run(what);
 
+        // A window count of 0 means 256 windows
+        what = "abort of a search of 256 windows";
+        expect_write(REG_WINDOW, setup_words[1] & 32'h0000_7FFF, WRITE_DONE, what);
+        start_search(what);
+        wait_core(3000);
+        read_status(status);
+        check(state_of(status) == STATE_SEARCHING, $sformatf("%s: STATUS %08h", what, status));
+        abort_run(what);
+        expect_write(REG_WINDOW, setup_words[1], WRITE_DONE, what);
+
         // Abort in the middle of a pass
         what = "abort mid-pass";
         start_search(what);
@@ -1342,23 +1358,13 @@ module amphibole_acq_tb;
     endtask
 
     // ========================================================================
-    // Test: edges
+    // Test: one search on a preloaded case
     // ========================================================================
 
-    task automatic test_edges();
+    task automatic test_search();
         load_case(1'b0);
         ready_mode = READY_HIGH;
-        run_search("edges");
-    endtask
-
-    // ========================================================================
-    // Test: saturate
-    // ========================================================================
-
-    task automatic test_saturate();
-        load_case(1'b0);
-        ready_mode = READY_HIGH;
-        run_search("saturate");
+        run_search(test_name);
     endtask
 
     // ========================================================================
@@ -1574,8 +1580,9 @@ module amphibole_acq_tb;
             "ring_reset":   test_ring_reset();
             "abort":        test_abort();
             "backpressure": test_backpressure();
-            "edges":        test_edges();
-            "saturate":     test_saturate();
+            "edges":        test_search();
+            "saturate":     test_search();
+            "spread":       test_search();
             "commands":     test_commands();
             default:        fail({"unknown test ", test_name});
         endcase
