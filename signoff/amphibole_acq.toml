@@ -3,14 +3,14 @@
 # Sign-off configuration of the amphibole_acq block
 # ----------------------------------------------------------------------------
 
-include  = "signoff/amphibole_acq.limits.toml"
+include  = ["signoff/amphibole_acq.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 3                            # about 90,000 cells in one level
 
 [files]
 synth = "build/synth/amphibole_acq.v"
-def   = "build/flow/results/asap7/amphibole_acq/base/6_final.def"
-gds   = "build/flow/results/asap7/amphibole_acq/base/6_final.gds"
+def   = "build/flow/orfs/results/asap7/amphibole_acq/base/6_final.def"
+gds   = "build/flow/orfs/results/asap7/amphibole_acq/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -118,9 +118,34 @@ reason = "the layout flow swaps in scan flops and stitches 16 chains; the RTL le
 
 # Feed points are bump footprints on the M9 straps: points along about 16 um of
 # strap under each bump, bumps 50 um apart on each rail and offset by half a
-# pitch between rails.
-# PLACEHOLDER: the power grid script gives the coordinates of VDD and VSS.
+# pitch between rails. They stand in signoff/power_sources.toml, which
+# flow/bump_sources.py writes from the placed mesh.
 [power]
 workload = "+test=workload +snapshot=tests/cases/workload"
-sources.VDD = []
-sources.VSS = []
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "acq_seq"
+text   = ["default: cmd_outcome = 4'd0;"]
+reason = "the handshake raises cmd_valid only for a nonzero command code, so no input reaches the default item"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "reset_res_valid"
+patch   = "tests/faults/reset_res_valid.patch"
+command = "make reset-check-rtl"
+says    = "RESET_CHECK FAIL"
+
+# Every LVT cell of the synthesized netlist is renamed to its SLVT twin.
+[[fault]]
+name    = "slvt_netlist"
+build   = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/synth/amphibole_acq.v"
+command = "make vt-share FINAL_DEF=build/synth/amphibole_acq.v"
+says    = "VT_SHARE FAIL"
+needs   = ["build/synth/amphibole_acq.v"]
