@@ -38,11 +38,14 @@ proc report_group {label arrivals} {
 # Clock arrivals
 # ----------------------------------------------------------------------------
 
-# Macros are found by their master's class in the database.
+# Macros are found by their master's class in the database. The database
+# escapes the brackets of generate loops, and the timer's names do not, so
+# the escapes are dropped to let both name the same instance.
 set macro_cells {}
 foreach instance [[ord::get_db_block] getInsts] {
     if {[[$instance getMaster] isBlock]} {
-        dict set macro_cells [$instance getName] [[$instance getMaster] getName]
+        set name [string map {\\ {}} [$instance getName]]
+        dict set macro_cells $name [[$instance getMaster] getName]
     }
 }
 
