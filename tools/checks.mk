@@ -12,7 +12,7 @@ MACRO_MODELS   := models/fakeram7_256x256.sv models/fakeram_256x64.sv \
                   models/fakeram7_128x64.sv models/fakeram7_256x32.sv
 RESET_NETLIST  ?= $(SYNTH_NETLIST)
 SCAN_NETLIST   ?= build/signoff/$(TOP)/layout/final.v
-SCAN_CHAINS    ?= build/flow/scan_chains.txt
+SCAN_CHAINS    ?= build/flow/orfs/results/asap7/amphibole_acq/base/scan_chains.txt
 SIM_OPTIONS    := --timescale 1ns/1ps --threads 4 --seed 1
 
 # Runs the simulator on a file list and a bench top. Only exit 0 together
