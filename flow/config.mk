@@ -68,8 +68,18 @@ export BUMP_PITCH          = 50
 # the placer's target keeps every bin near that share (LANE_DENSITY percent).
 export PLACE_DENSITY         = 0.55
 export LANE_DENSITY          = 55
-export LANE_UNITS            = ^u_(lanes|code|wipe|reader)_l[15]\.
+
+# The snapshot readers stay outside the region. Their word registers and bank
+# select take all 2,560 macro outputs, which the router could not carry past
+# the notch corner to the lanes, so only their 4-bit samples cross it.
+export LANE_UNITS            = ^u_(lanes|code|wipe)_l[15]\.
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/density.tcl
+
+# The snapshot word registers with their bank select, and the capture's
+# write registers, sit in a strip along the north edge of the snapshot array
+# (READ_STRIP_HEIGHT um), where the macro channels open.
+export READ_UNITS            = ^u_(reader_l[15]\.word|capture\.write_data)
+export READ_STRIP_HEIGHT     = 20
 
 # Timing-driven placement may weight nets but not change the netlist, because
 # its repair strung long buffer chains along the snapshot read select.
@@ -82,14 +92,63 @@ export STALL_TRUNK_ROOT      = BUFx16f_ASAP7_75t_L
 export STALL_TRUNK_BUFFER    = BUFx12f_ASAP7_75t_L
 export STALL_TRUNK_INVERTER  = INVx11_ASAP7_75t_L
 export STALL_TRUNK_COUNT     = 16
+export STALL_TRUNK_BRANCHES  = 4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One tree of BUFx12-class cells a clock. The macro clock pins are hung on
+# register leaves after it is built (pre_cts.tcl, post_cts.tcl). Skew is
+# bounded below the 60 ps of the specification, with room for routing.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export CLOCK_TREE_TCL         = $(ROOT_DIR)/tools/clock_tree.tcl
+export CLOCK_WIRE_LAYER       = M5
+export MACRO_CLOCK_PORT       = clk_core
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF           = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW           = 40
+export CTS_MAX_SLEW           = 45
+export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_LATE       = 20
+
+# Port budgets follow the tree, so the constraints are read again once it
+# stands, and timing is repaired then (post_cts.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export ACQ_SDC                = $(ROOT_DIR)/constraints/amphibole_acq.sdc
+
+# Hold is repaired at FF with a margin for the difference between the
+# estimate and extraction at each corner.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export TRUNK_LAYERS          = M5-M7
-export PRE_RESIZE_TCL        = $(ROOT_DIR)/tools/trunk_layers.tcl
-export PRE_CTS_TCL           = $(ROOT_DIR)/tools/trunk_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(ROOT_DIR)/tools/trunk_layers.tcl
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export MIN_CLK_ROUTING_LAYER  = M4
+export TRUNK_LAYERS           = M5-M7
+export PRE_RESIZE_TCL         = $(ROOT_DIR)/tools/trunk_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(ROOT_DIR)/tools/trunk_layers.tcl
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Margins of the timing repair on the routed database (flow/eco.tcl), in ps.
+# The ECO mends only what misses on extracted parasitics. With the 10 ps hold
+# margin of the earlier stages it padded 2,344 paths that sign-off passes.
+export ECO_SETUP_MARGIN       = 0
+export ECO_HOLD_MARGIN        = 0
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry no resistance in the platform, which stops the grid
+# analysis of the final report, so they get the extraction rules' values.
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/pre_final_report.tcl
+export SKIP_REPORT_METRICS    = 1

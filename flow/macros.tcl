@@ -47,8 +47,12 @@ proc place {inst x y orientation} {
 # ----------------------------------------------------------------------------
 
 # Five columns of two 256x256 macros, L1 over L5, with bank N in column N.
-# Columns alternate MY and R0 so that pin edges face each other across a
-# channel, and the last column (MY) faces east toward the lanes.
+# The pins lie on the west edge at R0 and the east edge at MY. Columns 0 and
+# 1, and 2 and 3, face each other across a channel. Column 4 faces west into
+# a channel of its own, because facing east its 1,024 data pins would have to
+# reach the read strip past the notch corner, where the router has no room.
+set snapshot_orientations {MY R0 MY R0 R0}
+
 lassign [macro_size fakeram7_256x256] snap_width snap_height
 set snapshots [macros_of fakeram7_256x256]
 if {[llength $snapshots] != 10} {
@@ -59,7 +63,9 @@ set column_x {}
 set x $core_west
 for {set column 0} {$column < 5} {incr column} {
     lappend column_x $x
-    set gap [expr {$column % 2 == 0 ? $channel : $back_gap}]
+    set pins_east [expr {[lindex $snapshot_orientations $column] eq "MY"}]
+    set next_pins_west [expr {[lindex $snapshot_orientations [expr {$column + 1}]] eq "R0"}]
+    set gap [expr {$pins_east || $next_pins_west ? $channel : $back_gap}]
     set x [expr {$x + $snap_width + $gap}]
 }
 set snapshot_east [expr {[lindex $column_x 4] + $snap_width}]
@@ -69,8 +75,7 @@ foreach inst $snapshots {
         error "macros.tcl: unexpected snapshot macro [$inst getName]"
     }
     set y [expr {$band eq "l5" ? $core_south : $core_south + $snap_height + $stack_gap}]
-    set orientation [expr {$bank % 2 == 0 ? "MY" : "R0"}]
-    place $inst [lindex $column_x $bank] $y $orientation
+    place $inst [lindex $column_x $bank] $y [lindex $snapshot_orientations $bank]
 }
 
 # ----------------------------------------------------------------------------

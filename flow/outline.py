@@ -16,6 +16,10 @@ UTILIZATION  = 0.63
 NOTCH_WIDTH  = 0.40
 NOTCH_HEIGHT = 0.35
 
+# Taps and endcaps (0.108 x 0.27 um each) covered 0.2% of the notched core at
+# the first floorplan, 4,517 of them on 64,966 um2.
+TAP_SHARE    = 4517 * 0.108 * 0.27 / 64966
+
 # Two 256x256 macros stacked (L1 over L5) with a 2.16 um gap between them.
 SNAPSHOT_HEIGHT = 84.0 + 2.16 + 84.0
 
@@ -64,7 +68,7 @@ def main():
 
     cells = args.cell_area if args.cell_area else cell_area_from_report(args.area_report)
     macros = macro_area()
-    core_area = (cells + macros) / UTILIZATION
+    core_area = (cells + macros) / (UTILIZATION - TAP_SHARE)
 
     # Height from the snapshot array, which must fit below the notch
     core_low = snap_up(SNAPSHOT_HEIGHT, ROW_HEIGHT)
@@ -99,7 +103,9 @@ def main():
     print("# " + "=" * 76)
     print()
     print(f"# Written by flow/outline.py from {cells:.0f} um2 of synthesized cells and {macros:.0f} um2 of macros.")
-    print(f"# Notched core {core_notched:.0f} um2, utilization {100 * (cells + macros) / core_notched:.1f}%.")
+    taps = TAP_SHARE * core_notched
+    print(f"# Notched core {core_notched:.0f} um2, utilization {100 * (cells + taps + macros) / core_notched:.1f}%"
+          f" with {taps:.0f} um2 of taps.")
     print()
     print(f"export DIE_AREA  = {points(die)}")
     print(f"export CORE_AREA = {points(core)}")

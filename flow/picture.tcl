@@ -14,4 +14,4 @@ foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32} 
 read_def $::env(FLOW_RESULTS)/$::env(STAGE).def
 
 # Supply wiring hides the cells at this scale, so it is left out.
-save_image -width 1400 -display_option {{Nets/Power} false} $::env(PICTURE)
+save_image -width $::env(PICTURE_WIDTH) -display_option {{Nets/Power} false} $::env(PICTURE)

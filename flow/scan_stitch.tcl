@@ -122,7 +122,14 @@ lappend chains [settle_tail [order_strip $ring_flops]]
 # ----------------------------------------------------------------------------
 
 set tie_cells {}
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+
+# The scan enable as the flops see it, after any port buffer
+set enable_net [[$block findBTerm scan_en] getNet]
+set loads [$enable_net getITerms]
+if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set enable_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set entries [lindex $chains $chain]
@@ -152,7 +159,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous $output_net
     }
 
-    # Scan output, freed from its tie and driven by a buffer beside the tail
+    # Scan output, freed from its tie and driven beside the tail through a
+    # gate that holds it low outside shift. The output is then known after
+    # reset whatever the tail flop, and quiet in the func mode.
     set output_term [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$output_term getNet]
     if {$port_net eq "NULL"} {
@@ -165,12 +174,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             $iterm disconnect
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    connect_held [$buffer findITerm A] $previous
-    [$buffer findITerm Y] connect $port_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    connect_held [$gate findITerm A] $previous
+    connect_held [$gate findITerm B] $enable_net
+    [$gate findITerm Y] connect $port_net
     lassign [lindex $entries end] - tail_x tail_y
-    $buffer setLocation $tail_x $tail_y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $tail_x $tail_y
+    $gate setPlacementStatus PLACED
 
     puts [format "scan_stitch.tcl: chain %2d  %5d flops" $chain [llength $entries]]
 }
@@ -215,3 +225,22 @@ while {[llength $tie_cells] > 0} {
     incr removed
 }
 puts "scan_stitch.tcl: $chain_count chains stitched, $removed tie and buffer cells removed"
+
+# ----------------------------------------------------------------------------
+# Chain order file
+# ----------------------------------------------------------------------------
+
+# One line an element, head first, for the scan shift simulation. SDFH has
+# only QN, so every element inverts.
+set order_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $order_file "# chain position instance master clock inverts"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set clock [expr {$chain == $core_chains ? "clk_ring" : "clk_core"}]
+    set position 0
+    foreach entry [lindex $chains $chain] {
+        set inst [lindex $entry 0]
+        puts $order_file [format "%2d %5d %s %s %s 1" $chain $position [$inst getName] [[$inst getMaster] getName] $clock]
+        incr position
+    }
+}
+close $order_file

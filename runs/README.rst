@@ -31,12 +31,35 @@ P2   07:51  S2                   repaired        −270.7 (1)  −428,328 (1)  +
 P3   07:58  S2                   repaired        −256.9 (1)  −223,152 (1)  +2.23      not run   not run  not kept    not kept  none     02
 P4   08:02  S2                   repaired        −202.5      −141,856      +0.57      not run   not run  not kept    not kept  none     02
 P5   08:06  S2                   repaired        +36.1       0             +0.33      not run   not run  42,619      73,424    4b26102  02
+P6   08:15  S4                   repaired        +29.6       0             not kept   not run   not run  43,306      78,035    none     03
+C1   08:18  P6                   clock tree      −252.3      −33,748       +0.87      not run   not run  not kept    not kept  none     04
+C2   08:23  P6                   clock tree      −15.0       −52           +9.95      not run   not run  not kept    not kept  none     04
+G1   08:25  C2                   global route    failed      failed        not run    95,908    not run  not kept    not kept  none     03, 05
+P7   08:28  S4                   repaired        −70.6       −685          not kept   not run   not run  not kept    not kept  none     03
+C3   08:29  P7                   clock tree      −167.2      −7,998        +10.00     not run   not run  not kept    not kept  none     03
+P8   08:32  S4                   repaired        −131.5      −1,203        not kept   not run   not run  not kept    not kept  none     03
+P9   08:36  S4                   repaired        +25.6       0             not kept   not run   not run  43,334      78,198    none     03
+C4   08:37  P9                   clock tree      0           0             +10.00     not run   not run  not kept    not kept  none     04
+G2   08:38  C4                   global route    −114.9      −226,237      +9.67      1,435     not run  not kept    not kept  none     05
+R1   08:40  G2                   routed          −83.1 (2)   −89,750 (2)   +6.6 (2)   1,435     332 (3)  not kept    not kept  none     04, 05
+P10  08:54  S4                   repaired        +25.8       0             not kept   not run   not run  43,340      78,196    none     03, 04
+C5   08:55  P10                  clock tree      0           0             +10.01     not run   not run  not kept    not kept  none     04
+G3   08:56  C5                   global route    +21.2       0             +10.00     1,152     not run  not kept    not kept  none     05
+R2   08:58  G3                   routed          +28.5 (2)   0 (2)         +8.2 (2)   1,152     332 (3)  43,805      82,923    none     05, 06
 ===  =====  ===================  ==============  ==========  ============  =========  ========  =======  ==========  ========  =======  ======
 
 (1) The last line of the timing repair, not the report after it.
 
-The clock tree, routing and sign-off of the present netlist (S4) have not
-been run. Overflow and DRC count apply from global routing on.
+(2) Sign-off timing on extracted parasitics, worst of the slow, typical and
+fast corners in both modes (runs T1 on R1 and T2 on R2 of record 06).
+
+(3) All 332 lie between the pins on the notch edges and the notch (record 05).
+
+Placement runs from P6 on use the outline of S4 (record 03). Clock tree
+slacks use wires estimated from placement, and global route slacks the
+global router's parasitics, each after the repair of its stage. Overflow
+and the router's marker count apply from global routing on. Runs without a
+kept database show "not kept" where a figure would have needed it.
 
 2. Run Records
 ==============
@@ -50,4 +73,12 @@ Record                  Subject
                         ``LANES``
 02_first_placement      the lane region, the stall trunk and the repair
                         buffers in the first placements
+03_snapshot_floorplan   the outline of the 22-bit netlist, the snapshot
+                        channels and the read strip
+04_clock_tree           the macro clock pins, skew and the two-level stall
+                        trunk
+05_routing              global and detailed routing, and the markers at the
+                        notch
+06_signoff              sign-off timing of the routed layouts and the full
+                        sign-off run
 ======================  =====================================================

@@ -1,0 +1,7 @@
+# ============================================================================
+# pre_final_report.tcl
+# Resistance of the M8 and M9 mesh
+# ============================================================================
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
