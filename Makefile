@@ -80,11 +80,11 @@ endef
 # ----------------------------------------------------------------------------
 
 # Steps that need only the sources come first, so that a layout miss does not
-# hide them. The flow runs through detailed routing. Until the routing target
-# exists it runs as far as placement, and the flow check then fails.
+# hide them. The flow runs through detailed routing, fill and the ECO stage,
+# and the flow check reads the ECO stage's database.
 CI_DIR         := build/ci
-CI_FLOW_STAGES ?= flow-place flow-cts flow-route
-CI_DATABASE    ?= $(FLOW_RESULTS)/5_route.odb
+CI_FLOW_STAGES ?= flow-place flow-cts flow-route flow-finish flow-eco
+CI_DATABASE    ?= $(ECO_RESULTS)/6_final.odb
 CI_PLACED      ?= $(FLOW_RESULTS)/3_6_place_repair_timing
 CI_STEPS       := ci-model ci-reset ci-function ci-synth ci-flow ci-early ci-floorplan \
                   ci-flow-check ci-eqcheck

@@ -340,7 +340,8 @@ def check_chains(report, design, settings):
         loads[net] = [(inst, pin) for inst, pin in terminals if inst != "PIN"]
 
     # Repair may put buffers or inverter pairs between a flop and the next
-    # scan input, so the trace walks through them.
+    # scan input, so the trace walks through them, and through the gate that
+    # holds each scan output low outside shift.
     def next_stage(net, target):
         frontier, seen = [net], set()
         for _ in range(8):
@@ -355,7 +356,8 @@ def check_chains(report, design, settings):
                 for inst, pin in loads.get(current, []):
                     master = design["components"].get(inst, ("", None))[0]
                     output = connections[inst].get("Y")
-                    if pin == "A" and re.match(r"(BUF|INV|HB)", master) and output and output not in seen:
+                    passes = re.match(r"(BUF|INV|HB)", master) or inst.startswith("scan_out_gate_")
+                    if pin == "A" and passes and output and output not in seen:
                         following.append(output)
             frontier = following
         return None, None

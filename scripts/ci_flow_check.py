@@ -133,8 +133,9 @@ class Findings:
         self.failed = []
         self.listed = []
 
-    def add(self, key, text):
-        full = f"{DESIGN}:{key}".replace(" ", "_")
+    def add(self, key, text, own=False):
+        full = key if own else f"{DESIGN}:{key}"
+        full = full.replace(" ", "_")
         if any(entry[0] == full and entry[1] == text for entry in self.failed + self.listed):
             return
         row = next((row for row in self.pending if fnmatch.fnmatchcase(full, row)), None)
@@ -289,7 +290,10 @@ def main():
         count, types = read_router(args.flow_logs, args.flow_reports)
         if count:
             for kind, number in sorted(types.items()) or [("all", count)]:
-                findings.add(f"routing:drc/{kind}", f"{number} router violations")
+                # The router's own markers are not a sign-off check, so they
+                # go under a project key, which keeps them apart from the
+                # sign-off routing check in the pending list.
+                findings.add(f"router_drc/{kind}", f"{number} router violations", own=True)
     except (ValueError, OSError) as error:
         unreadable.append(str(error))
 

@@ -52,9 +52,17 @@ if {$routed} {
     set_propagated_clock [all_clocks]
 }
 
+# The extraction reaches both corners only through a SPEF read for each,
+# because the kit has one set of rules. Without that, the fast corner was
+# timed on other parasitics and read 35 ps worse hold than sign-off.
 source $platform/setRC.tcl
 if {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $::env(CI_REPORT).spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 } else {
     estimate_parasitics -placement
 }
