@@ -46,12 +46,14 @@ P10  08:54  S4                   repaired        +25.8       0             not k
 C5   08:55  P10                  clock tree      0           0             +10.01     not run   not run  not kept    not kept  none     04
 G3   08:56  C5                   global route    +21.2       0             +10.00     1,152     not run  not kept    not kept  none     05
 R2   08:58  G3                   routed          +28.5 (2)   0 (2)         +8.2 (2)   1,152     332 (3)  43,805      82,923    none     05, 06
+E1   10:37  R2                   ECO             +28.5 (2)   0 (2)         +8.4 (2)   not run   332 (3)  43,805      82,928    none     06
 ===  =====  ===================  ==============  ==========  ============  =========  ========  =======  ==========  ========  =======  ======
 
 (1) The last line of the timing repair, not the report after it.
 
 (2) Sign-off timing on extracted parasitics, worst of the slow, typical and
-fast corners in both modes (runs T1 on R1 and T2 on R2 of record 06).
+fast corners in both modes (T1 on R1, T2 and the full run F1 on R2, and a
+partial run on E1, record 06).
 
 (3) All 332 lie between the pins on the notch edges and the notch (record 05).
 

@@ -7,10 +7,15 @@ include  = ["signoff/amphibole_acq.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 3                            # about 90,000 cells in one level
 
+# The layout is the ECO stage's result (make flow-eco). The flow's own result
+# before the ECO is in the variant base, for -D layout=...
+[vars]
+layout = "build/flow/orfs/results/asap7/amphibole_acq/eco"
+
 [files]
 synth = "build/synth/amphibole_acq.v"
-def   = "build/flow/orfs/results/asap7/amphibole_acq/base/6_final.def"
-gds   = "build/flow/orfs/results/asap7/amphibole_acq/base/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -56,12 +61,6 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asynchronous reset ports, each sampled by a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_ring_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs, so the reset ports reach no flop"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -149,3 +148,12 @@ build   = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/synth/amphibole_acq.v"
 command = "make vt-share FINAL_DEF=build/synth/amphibole_acq.v"
 says    = "VT_SHARE FAIL"
 needs   = ["build/synth/amphibole_acq.v"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[62]", "res_data[61]", "res_data[55]", "res_data[54]", "res_data[53]", "res_data[52]", "res_data[51]", "res_data[50]", "res_data[49]", "res_data[48]", "res_data[47]", "res_data[31]", "res_data[30]", "res_data[29]"]
+reason = "reserved bits of the result beat, zero in every beat by the interface's format"
