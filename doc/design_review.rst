@@ -170,8 +170,9 @@ was settled in the interface document before the RTL was written.
 3. Changes After the Reviews
 ============================
 
-One change to the plan's lane was made after the reviews. It is listed here
-with the hazard it carries, and it has not been through a review of its own.
+Two changes to the plan were made after the reviews, one to the lane and one
+to the floorplan. Each is listed with the case that led to it or the hazard it
+carries. Neither has been through a review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +193,14 @@ with the hazard it carries, and it has not been through a review of its own.
      - Lanes add only on the broadcast valid bit, and every abort and
        search start ends with a clearing dump that reloads the start value.
      - ``workload`` and ``abort`` runs, bit for bit against the model
+   * - DR-15
+     - The plan turns the last snapshot column east toward the lanes. With
+       the reader word registers beside the lanes, 3,199 nets had to pass
+       the notch corner against 1,773 tracks, and global routing failed.
+     - high
+     - The last column faces west into a channel of its own, and the
+       readers' word registers, bank select and the capture's write
+       registers sit in a 20 µm strip along the snapshot array's north edge,
+       so only 4-bit samples cross to the lanes (specification, section 6.2).
+     - global route G3 with 1,152 tracks of overflow, all with free tracks
+       beside them, and the routed layouts R2 and E2

@@ -526,8 +526,11 @@ snapshot array           south-west, ten 256x256 macros in five columns
                          (section 6.2)
 lane array               south-east, from 2 µm east of the snapshot array to the
                          core's east edge and up to the notch, holding the
-                         lanes, code generators, wipe-off, readers, broadcast
-                         registers and the stall register
+                         lanes, code generators, wipe-off, broadcast registers
+                         and the stall register
+read strip               20 µm above the snapshot array, holding the readers'
+                         word registers and bank select and the capture's write
+                         registers
 north-west leg           grid macros and row buffers at its north edge, and the
                          capture, sequencer, ring station, combiner, CFAR and
                          peak list, which are placed without a region
@@ -551,13 +554,18 @@ Column   x (µm)       Orient  Gap to the east
 0        2.16         MY      10 µm pin channel, facing column 1
 1        45.41        R0      2.16 µm, back to back with column 2
 2        80.82        MY      10 µm pin channel, facing column 3
-3        124.07       R0      2.16 µm, back to back with column 4
-4        159.48       MY      2 µm keep-out, pins facing the lane array
+3        124.07       R0      10 µm pin channel of column 4
+4        167.32       R0      2 µm keep-out to the lane array
 =======  ===========  ======  =========================================
 
 Column N holds bank N of both bands, with ``u_snap_l5.g_bank[N]`` at
 y = 2.16 µm and ``u_snap_l1.g_bank[N]`` above it at y = 88.32 µm. The array
-ends at x = 192.73 µm.
+ends at x = 200.57 µm. Column 4 faces west into a channel of its own rather
+than east toward the lanes. Facing east, its 1,024 data pins and those of the
+other columns had to pass the notch corner to reach word registers beside the
+lanes, and the first global route overflowed there (3,199 nets against 1,773
+tracks). The word registers now sit in the read strip, where every channel
+opens, and only the 4-bit samples of each band cross to the lanes.
 
 The four L5 grid macros (``u_grid_l5.g_macro[0..3]``) form two rows of a
 mirrored pair at the north core edge, their east side 20 µm short of the
