@@ -3,12 +3,13 @@
 # Hand-off views for chip integration
 # ============================================================================
 
-# Included by the top Makefile after flow/flow.mk, whose FLOW_RESULTS and
-# FLOW_DIR it uses. LAYOUT_EXE comes from tools/tools.mk.
+# Included by the top Makefile after flow/flow.mk, whose ECO_RESULTS and
+# FLOW_DIR it uses. The views come from the ECO stage's final database, the
+# one that sign-off reads. LAYOUT_EXE comes from tools/tools.mk.
 
 HANDOFF_DIR     ?= $(ROOT_DIR)/build/handoff
-HANDOFF_DB      ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_DB      ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS     ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_THREADS ?= 4
 HANDOFF_DIE      = $(shell sed -n 's/^export DIE_AREA *= *//p' $(FLOW_DIR)/outline.mk)
 
