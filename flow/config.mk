@@ -143,6 +143,7 @@ export PRE_GLOBAL_ROUTE_TCL   = $(ROOT_DIR)/tools/trunk_layers.tcl
 # margin of the earlier stages it padded 2,344 paths that sign-off passes.
 export ECO_SETUP_MARGIN       = 0
 export ECO_HOLD_MARGIN        = 0
+export ECO_GATE_LATE          = 30
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -44,6 +44,87 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Late clock gates
+# ----------------------------------------------------------------------------
+
+# The tree builder can hang a clock gate several leaves deep, which puts its
+# flops well after the other core flops. A gate whose latest flop arrives
+# more than ECO_GATE_LATE ps after the mean of the core flops is moved one
+# level up the tree, onto the net that feeds the buffer driving it.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend sinks {*}[clock_sinks $output]
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks "[$inst getName]/CLK"
+        }
+    }
+    return $sinks
+}
+
+proc latest_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        if {$arrival ne "" && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+set core_flops [get_pins -quiet [all_registers -edge_triggered -clock clk_core -clock_pins]]
+set total 0.0
+set count 0
+foreach pin $core_flops {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+}
+set mean_arrival [expr {$total / $count}]
+puts [format "eco.tcl: mean clk_core flop arrival %.1f ps over %d flops" $mean_arrival $count]
+
+set rehung_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set clock_pin [$inst findITerm CLK]
+    set feed [$clock_pin getNet]
+    if {$gated eq "NULL" || $feed eq "NULL"} {
+        continue
+    }
+    set latest [latest_arrival [clock_sinks $gated]]
+    if {$latest <= $mean_arrival + $::env(ECO_GATE_LATE)} {
+        continue
+    }
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    lappend rehung_nets $feed $parent
+    puts [format "eco.tcl: %s moved from %s to %s, latest flop %.1f ps" \
+        [$inst getName] [$feed getName] [$parent getName] $latest]
+}
+
 # Setup repair runs only where setup misses its margin, because on a layout
 # that meets it the repair resizes thousands of cells for area.
 repair_design
@@ -88,6 +169,9 @@ foreach inst [$block getInsts] {
             dict set changed_nets [$net getName] $net
         }
     }
+}
+foreach net $rehung_nets {
+    dict set changed_nets [$net getName] $net
 }
 dict for {name net} $changed_nets {
     set wire [$net getWire]

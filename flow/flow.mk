@@ -76,15 +76,16 @@ flow:
 # ECO on the routed database: flow/eco.tcl repairs timing on extracted
 # parasitics and routes the changed nets again, in a variant of its own,
 # whose fill, final report and GDS are those of the stock flow.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/amphibole_acq/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/amphibole_acq/$(ECO_VARIANT)
 flow-eco:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # One stage again from the database of the stage before it, for example
 # make flow-stage STAGE=3_3_place_gp

@@ -6,7 +6,7 @@
 # The top Makefile sets TOP. FINAL_DEF is the routed layout that sign-off
 # reads, and its parasitics folder holds one CORNER.spef for each corner.
 
-FINAL_DEF         ?= build/flow/final/$(TOP).def
+FINAL_DEF         ?= build/flow/orfs/results/asap7/$(TOP)/eco/6_final.def
 FINAL_PARASITICS  ?= build/signoff/$(TOP)/parasitics
 
 vt-share:
