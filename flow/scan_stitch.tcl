@@ -123,6 +123,11 @@ lappend chains [settle_tail [order_strip $ring_flops]]
 
 set tie_cells {}
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set core_area [$block getCoreArea]
+set core_x_min [$core_area xMin]
+set core_x_max [$core_area xMax]
+set core_y_min [$core_area yMin]
 
 # The scan enable as the flops see it, after any port buffer
 set enable_net [[$block findBTerm scan_en] getNet]
@@ -175,12 +180,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gate_net [odb::dbNet_create $block "scan_out_gate_$chain"]
     connect_held [$gate findITerm A] $previous
     connect_held [$gate findITerm B] $enable_net
-    [$gate findITerm Y] connect $port_net
+    [$gate findITerm Y] connect $gate_net
     lassign [lindex $entries end] - tail_x tail_y
     $gate setLocation $tail_x $tail_y
     $gate setPlacementStatus PLACED
+
+    # Port buffering has run by now, so the output gets its buffer here,
+    # on the core's edge below its pin.
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $port_net
+    set pin_x [[$output_term getBBox] xMin]
+    set pin_x [expr {max($core_x_min, min($pin_x, $core_x_max - [$buffer_master getWidth]))}]
+    $buffer setLocation $pin_x $core_y_min
+    $buffer setPlacementStatus PLACED
 
     puts [format "scan_stitch.tcl: chain %2d  %5d flops" $chain [llength $entries]]
 }
