@@ -180,7 +180,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-    set gate_net [odb::dbNet_create $block "scan_out_gate_$chain"]
+    # Verilog and SPEF keep nets and instances in one name space, so the
+    # gate's output net must not take the gate's name.
+    set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
     connect_held [$gate findITerm A] $previous
     connect_held [$gate findITerm B] $enable_net
     [$gate findITerm Y] connect $gate_net
