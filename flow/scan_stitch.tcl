@@ -124,10 +124,30 @@ lappend chains [settle_tail [order_strip $ring_flops]]
 set tie_cells {}
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-set core_area [$block getCoreArea]
-set core_x_min [$core_area xMin]
-set core_x_max [$core_area xMax]
-set core_y_min [$core_area yMin]
+set units [$block getDbUnitsPerMicron]
+
+# Row spot for a port buffer. The detour from the tail to the pin counts
+# first and the distance to the pin second, so the buffer stands on the way.
+proc port_buffer_spot {pin_x pin_y tail_x tail_y width} {
+    set best {}
+    set best_cost -1
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set column [expr {max(0, min(($pin_x - [$box xMin]) / $site_width, \
+            ([$box xMax] - [$box xMin] - $width) / $site_width))}]
+        set spot_x [expr {[$box xMin] + $column * $site_width}]
+        set spot_y [$box yMin]
+        set to_pin  [expr {abs($spot_x - $pin_x) + abs($spot_y - $pin_y)}]
+        set to_tail [expr {abs($spot_x - $tail_x) + abs($spot_y - $tail_y)}]
+        set cost [expr {$to_pin + $to_tail + $to_pin / 4}]
+        if {$best_cost < 0 || $cost < $best_cost} {
+            set best_cost $cost
+            set best [list $spot_x $spot_y [$row getOrient]]
+        }
+    }
+    return $best
+}
 
 # The scan enable as the flops see it, after any port buffer
 set enable_net [[$block findBTerm scan_en] getNet]
@@ -190,15 +210,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $gate setLocation $tail_x $tail_y
     $gate setPlacementStatus PLACED
 
-    # Port buffering has run by now, so the output gets its buffer here,
-    # on the core's edge below its pin.
+    # Port buffering has run by now, so the output gets its buffer here. Most
+    # scan pins lie under the snapshot macros, which have no rows, so the
+    # buffer goes to a row spot between tail and pin. Placed on the core's
+    # edge, it was carried far off by the legalizer after timing repair.
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $gate_net
     [$buffer findITerm Y] connect $port_net
-    set pin_x [[$output_term getBBox] xMin]
-    set pin_x [expr {max($core_x_min, min($pin_x, $core_x_max - [$buffer_master getWidth]))}]
-    $buffer setLocation $pin_x $core_y_min
+    set pin_box [$output_term getBBox]
+    lassign [port_buffer_spot [$pin_box xMin] [$pin_box yMin] $tail_x $tail_y [$buffer_master getWidth]] \
+        spot_x spot_y orient
+    $buffer setLocation $spot_x $spot_y
+    $buffer setOrient $orient
     $buffer setPlacementStatus PLACED
+    puts [format "scan_stitch.tcl: scan_out\[%d\] buffer at (%.2f, %.2f) um" $chain \
+        [expr {double($spot_x) / $units}] [expr {double($spot_y) / $units}]]
 
     puts [format "scan_stitch.tcl: chain %2d  %5d flops" $chain [llength $entries]]
 }
