@@ -45,13 +45,18 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Late clock gates
+# Late clock branches
 # ----------------------------------------------------------------------------
 
-# The tree builder can hang a clock gate several leaves deep, which puts its
-# flops well after the other core flops. A gate whose latest flop arrives
-# more than ECO_GATE_LATE ps after the mean of the core flops is moved one
-# level up the tree, onto the net that feeds the buffer driving it.
+# The tree builder can hang a branch of the clk_core tree several buffers
+# deeper than the rest, which puts its flops well after the other core
+# flops. A branch, behind a clock gate or a tree buffer, whose latest flop
+# arrives more than ECO_GATE_LATE ps after the mean of the core flops is
+# moved one level up the tree, onto the net that feeds the buffer driving
+# it. That takes the buffer's delay off every flop of the branch, so a
+# branch moves only if its earliest flop then stays within ECO_GATE_LATE ps
+# before the mean. The highest such branch moves and the branches below it
+# stay, which adds one load to the upper net rather than one for each leaf.
 proc clock_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -59,27 +64,44 @@ proc clock_sinks {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
             set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend sinks {*}[clock_sinks $output]
-            }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        } elseif {[string match ICG* $master]} {
+            set output [[$inst findITerm GCLK] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getType] eq "CORE"} {
             lappend sinks "[$inst getName]/CLK"
+            continue
+        } else {
+            continue
+        }
+        if {$output ne "NULL"} {
+            lappend sinks {*}[clock_sinks $output]
         }
     }
     return $sinks
 }
 
-proc latest_arrival {pins} {
-    set latest 0.0
+proc arrival_range {pins} {
+    set earliest ""
+    set latest ""
     foreach pin $pins {
         set arrival [get_property [get_pins $pin] arrival_max_rise]
-        if {$arrival ne "" && $arrival > $latest} {
+        if {$arrival eq ""} {
+            continue
+        }
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+        if {$latest eq "" || $arrival > $latest} {
             set latest $arrival
         }
     }
-    return $latest
+    return [list $earliest $latest]
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
 set core_flops [get_pins -quiet [all_registers -edge_triggered -clock clk_core -clock_pins]]
@@ -96,33 +118,55 @@ foreach pin $core_flops {
     }
 }
 set mean_arrival [expr {$total / $count}]
+set ::late_limit  [expr {$mean_arrival + $::env(ECO_GATE_LATE)}]
+set ::early_limit [expr {$mean_arrival - $::env(ECO_GATE_LATE)}]
 puts [format "eco.tcl: mean clk_core flop arrival %.1f ps over %d flops" $mean_arrival $count]
 
+# Branches are judged on the tree as built, from the root down, so that a
+# branch below one that moves is passed over.
+proc judge_branch {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } else {
+            continue
+        }
+        if {$output eq "NULL"} {
+            continue
+        }
+        lassign [arrival_range [clock_sinks $output]] earliest latest
+        set driver [$net getFirstOutput]
+        if {$latest ne "" && $latest > $::late_limit && $driver ne "NULL"
+            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set parent_pin [[$driver getInst] findITerm A]
+            set gain [expr {[pin_arrival $iterm] - [pin_arrival $parent_pin]}]
+            if {$earliest - $gain >= $::early_limit} {
+                lappend ::late_branches [list $inst $iterm $net [$parent_pin getNet] $earliest $latest $gain]
+                continue
+            }
+        }
+        judge_branch $output
+    }
+}
+
+set ::late_branches {}
+judge_branch [[$block findBTerm clk_core] getNet]
+
 set rehung_nets {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set gated [[$inst findITerm GCLK] getNet]
-    set clock_pin [$inst findITerm CLK]
-    set feed [$clock_pin getNet]
-    if {$gated eq "NULL" || $feed eq "NULL"} {
-        continue
-    }
-    set latest [latest_arrival [clock_sinks $gated]]
-    if {$latest <= $mean_arrival + $::env(ECO_GATE_LATE)} {
-        continue
-    }
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set parent [[[$driver getInst] findITerm A] getNet]
+foreach entry $::late_branches {
+    lassign $entry inst clock_pin feed parent earliest latest gain
     $clock_pin disconnect
     $clock_pin connect $parent
     lappend rehung_nets $feed $parent
-    puts [format "eco.tcl: %s moved from %s to %s, latest flop %.1f ps" \
-        [$inst getName] [$feed getName] [$parent getName] $latest]
+    puts [format "eco.tcl: %s moved from %s to %s, flops %.1f to %.1f ps, about %.1f ps earlier" \
+        [$inst getName] [$feed getName] [$parent getName] $earliest $latest $gain]
 }
 
 # Setup repair runs only where setup misses its margin, because on a layout
