@@ -104,6 +104,9 @@ Run               Case        Checks                                       Findi
                               section 7, invalid Doppler ranges and their
                               order, the setup lock against busy,
                               commands during a core reset
+``spread``        spread      eight unsaturated peaks on lanes 24 apart,
+                              bit for bit, so that a lane accumulator
+                              taking its neighbour's sum is seen
 ================  ==========  ===========================================  ============
 
 3.2 Assertions
@@ -128,24 +131,24 @@ Assertion                        Rule
 3.3 Results
 -----------
 
-The figures below come from the sign-off command's runs with
-``--only lock,design,bench`` and ``--only coverage``. All ten runs also pass in
-the four-state simulator named in ``tools/README.rst``.
+The figures below come from the full sign-off run F7 on the final layout
+(table of runs, record 07), whose ``bench`` check ran every run on the RTL.
 
 ===============================  ======================================
 Figure                           Result
 ===============================  ======================================
-runs passed                      10 of 10
+runs passed                      11 of 11
 ``bench_pass_cycles``            82,266 (limit 82,500)
-simulation time, all runs        18.7 s (limit 40 s)
-line coverage                    99.9%, 1,047 of 1,048 lines
-branch coverage                  98.4%, 542 of 551 branches
+line coverage                    100%
+branch coverage                  99.1%
+mutants                          29 of 30 caught, 19 of 20 in control
 ===============================  ======================================
 
-The uncovered line is the default arm of the sequencer's outcome decode,
-which no command code reaches. The uncovered branches include the combiner
-waiting for a grid read grant, a saturation arm of the rounding, a window
-count of 0 (256 windows) and a window step that wraps below cell 0.
+One coverage point is left out by the sign-off configuration, the default
+arm of the sequencer's command decode, because the handshake raises
+``cmd_valid`` only for a nonzero command code. The branches left uncovered
+are the combiner waiting for a grid read grant or for the row buffer, and a
+window step that wraps below cell 0.
 
 4. Own Checks
 =============
@@ -197,18 +200,26 @@ floorplan          placed layout with the 128x64 macro         exit 1
                    turned to S
 =================  ==========================================  ==========================================
 
-The results on the design so far are listed below.
+The results on the final layout, E8, are listed below. The timing checks
+read the parasitics that sign-off extracted in run F7.
 
 =================  ===========================================  ====================================
 Check              Input                                        Result
 =================  ===========================================  ====================================
 reset              RTL                                          pass, 0 misses in 553 samples
-reset              an earlier synthesized netlist               pass, 0 misses in 553 samples
-SLVT share         synthesized netlist (74,989 cells)           pass, 8.76%
-SLVT share         first placement                              pass, 4.1% (3,037 of 73,424)
-stall slack        first placement before repair, ideal         fail, stall setup −279.3 ps at SS
-                   clocks
-floorplan          first placement                              pass, 9 of 9 items
+reset              final netlist                                pass, 0 misses in 553 samples
+scan shift         final netlist, chain order of the stitch     pass, 0 mismatches in 4,956 bits
+                                                                over 16 chains of 15,012 flops
+SLVT share         final layout (84,377 cells)                  pass, 9.63%
+clock skew         final layout, SS                             pass, 33.2 ps, lane skew 13.9 ps
+clock skew         final layout, FF                             pass, 29.7 ps, lane skew 12.6 ps
+stall slack        final layout, SS                             pass, stall setup +86.6 ps and
+                                                                hold +49.0 ps, broadcast setup
+                                                                +88.9 ps and hold +30.8 ps
+stall slack        final layout, FF                             pass, stall setup +313.1 ps and
+                                                                hold +19.5 ps, broadcast setup
+                                                                +341.4 ps and hold +13.8 ps
+floorplan          placed layout of E8                          pass, 9 of 9 items
 =================  ===========================================  ====================================
 
 5. Sign-off
@@ -226,51 +237,52 @@ off when one full run gives ``SIGNOFF PASS`` and the own checks of section 4
 pass on the same layout. Until then each miss stands in ``signoff/pending``
 with its figure and cause.
 
-The partial runs so far are listed below.
+The full runs are listed below. Run records 06 and 07 give their checks
+one by one, and ``runs/signoff.csv`` holds the figures of the last run.
 
-==================================  ======================================  =========
-Run                                 Checks                                  Verdict
-==================================  ======================================  =========
-``--only lock,design,bench``        lock 2 of 2, design 14 of 14, bench     PARTIAL
-                                    14 of 14
-``--only coverage``                 coverage 3 of 3                         PARTIAL
-``--early`` on the synthesized      constrained 19 of 19, exceptions 3 of   PARTIAL
-netlist (70,648 cells)              3, sdc 21 of 21
-==================================  ======================================  =========
+=====  ==========  ==========================================  ===============
+Run    Layout      Failed checks                               Verdict
+=====  ==========  ==========================================  ===============
+F1     R2          ``structure`` and ``crossings``, both on    SIGNOFF FAIL
+                   entries of the configuration
+F7     E8          none                                        SIGNOFF PASS
+=====  ==========  ==========================================  ===============
 
-The netlist of 70,648 cells was also proved equal to the RTL by the
-equivalence checker.
+Run F2 was cut off by a restart of the build machine, and runs F3 to F6
+were stopped once their layouts had failed a check (record 07).
 
 6. Not Run or Open
 ==================
 
-The following has not been run, or has run and failed. No figure of the
-routed block exists yet.
+The following is open, weak or estimated.
 
-* Mutants have not been run.
-* The bench has not been run on a netlist (gate simulation from random
-  starts, which also covers DR-4).
-* The present netlist (74,711 cells) has not been proved equal to the RTL,
-  and the early sign-off run has not been made on it or on a placed
-  database.
-* Clock tree, routing, extraction, and timing at SS and FF with the
-  built tree have not been run. Hold has been repaired only with ideal
-  clocks.
-* The static drop has not been estimated at placement or checked by
-  sign-off. The mesh widths were scaled from a published figure of the kit,
-  not computed for this layout.
-* DRC and LVS have not been run.
-* Clock skew and the stall slack after the clock tree have not been
-  measured. The only stall slack on the real design is a failing figure
-  from before repair.
-* The scan shift check has not run on the stitched netlist, because the
-  stitch script does not yet write the chain order file that the check
-  reads.
-* The reset check has not run on the final netlist. A chain tail without a
-  reset would make ``scan_out`` unknown there.
-* Macro timing rests on typical-only SRAM models with a 10% derate, so every
-  timing figure that crosses a macro is an estimate.
+* The router leaves 332 markers on every layout, all between the 166 pins on
+  the notch edges and the notch, which the router takes as an obstruction.
+  They stand in ``signoff/pending`` under the CI flow check's own key, and
+  the sign-off routing and DRC checks pass (run record 05).
+* Sign-off's DRC check runs the kit's deck on 162 of the die's 810 windows.
+  The other windows are not checked by it. In F7 it left 90,003 markers in
+  14 rules that stock blocks break too unjudged, most of them in the via
+  arrays of the supply grid (``V7.M8.AUX.2``, 31,705).
+* Every timing figure that crosses an SRAM rests on typical-only macro views
+  with a 10% derate, and power and static drop rest on the macro power that
+  the specification gives, so those figures are estimates.
+* Setup at SS holds with +7.3 ps and hold at FF with +7.0 ps. The worst
+  setup path is an input budget path from ``res_ready``.
+* Two mutants survive, and no port test is known to reach either. Mutant
+  28 starts the tuning of the frequency words at the third setup step
+  instead of the first, and the tuning still ends long before the first
+  pass needs the words. Mutant 100 lets the combiner's row origin follow the
+  pending pass every cycle instead of at the row's start, which differs
+  only if a pass ends while the combiner still works on the row before it,
+  and a pass is far longer than a row. Both rest on this reasoning, not on a
+  proof.
 * Some guards of the command handshake (the core's ring-reset guard, the
   station's wait for a low acknowledge, the copy of the setup only for a
-  start) cannot act at these clock ratios, so mutants on them are expected
-  to survive.
+  start) cannot act at these clock ratios.
+* The final layout holds 84,377 cells, 5.5% over the estimate of 80,000, and
+  78,330 at placement before the clock tree. ``LANES`` stays at 192.
+* Layout E8 was built stage by stage while its scripts changed, not by one
+  clean ``make signoff``. The CI run rebuilds it from a fresh clone.
+* No LVS deck exists for the kit. Sign-off traces the GDS's metal and vias to
+  the cells' pins and extracts no device, and the SRAMs are black boxes.

@@ -19,43 +19,53 @@ before any repair, and placement slacks use ideal clocks and wires estimated
 from placement. Area is that of the cells and the 17 macros. A run marked
 with a record has its own page in this folder.
 
-===  =====  ===================  ==============  ==========  ============  =========  ========  =======  ==========  ========  =======  ======
-Run  Time   Netlist              Stage           WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC      Area (µm²)  Cells     Commit   Record
-===  =====  ===================  ==============  ==========  ============  =========  ========  =======  ==========  ========  =======  ======
-S1   07:24  plain 22-bit lanes   synthesis       not kept    not kept      not run    not run   not run  43,214      87,647    none     01
-S2   07:36  biased 20-bit lanes  synthesis       not kept    not kept      not run    not run   not run  40,921      70,648    none     01
-S3   07:41  biased 22-bit lanes  synthesis       −120.1      −6,197        not run    not run   not run  41,536      74,989    01a3239  01
-S4   08:11  S3 and flag echo     synthesis       −60.6       −8,792        not run    not run   not run  41,520      74,711    b097508  01
-P1   07:41  S2                   placed          not kept    not kept      not run    not run   not run  not kept    not kept  none     02
-P2   07:51  S2                   repaired        −270.7 (1)  −428,328 (1)  +0.11      not run   not run  not kept    not kept  none     02
-P3   07:58  S2                   repaired        −256.9 (1)  −223,152 (1)  +2.23      not run   not run  not kept    not kept  none     02
-P4   08:02  S2                   repaired        −202.5      −141,856      +0.57      not run   not run  not kept    not kept  none     02
-P5   08:06  S2                   repaired        +36.1       0             +0.33      not run   not run  42,619      73,424    4b26102  02
-P6   08:15  S4                   repaired        +29.6       0             not kept   not run   not run  43,306      78,035    none     03
-C1   08:18  P6                   clock tree      −252.3      −33,748       +0.87      not run   not run  not kept    not kept  none     04
-C2   08:23  P6                   clock tree      −15.0       −52           +9.95      not run   not run  not kept    not kept  none     04
-G1   08:25  C2                   global route    failed      failed        not run    95,908    not run  not kept    not kept  none     03, 05
-P7   08:28  S4                   repaired        −70.6       −685          not kept   not run   not run  not kept    not kept  none     03
-C3   08:29  P7                   clock tree      −167.2      −7,998        +10.00     not run   not run  not kept    not kept  none     03
-P8   08:32  S4                   repaired        −131.5      −1,203        not kept   not run   not run  not kept    not kept  none     03
-P9   08:36  S4                   repaired        +25.6       0             not kept   not run   not run  43,334      78,198    none     03
-C4   08:37  P9                   clock tree      0           0             +10.00     not run   not run  not kept    not kept  none     04
-G2   08:38  C4                   global route    −114.9      −226,237      +9.67      1,435     not run  not kept    not kept  none     05
-R1   08:40  G2                   routed          −83.1 (2)   −89,750 (2)   +6.6 (2)   1,435     332 (3)  not kept    not kept  none     04, 05
-P10  08:54  S4                   repaired        +25.8       0             not kept   not run   not run  43,340      78,196    none     03, 04
-C5   08:55  P10                  clock tree      0           0             +10.01     not run   not run  not kept    not kept  none     04
-G3   08:56  C5                   global route    +21.2       0             +10.00     1,152     not run  not kept    not kept  none     05
-R2   08:58  G3                   routed          +28.5 (2)   0 (2)         +8.2 (2)   1,152     332 (3)  43,805      82,923    none     05, 06
-E1   10:37  R2                   ECO             +28.5 (2)   0 (2)         +8.4 (2)   not run   332 (3)  43,805      82,928    none     06
-===  =====  ===================  ==============  ==========  ============  =========  ========  =======  ==========  ========  =======  ======
+===  ========  ===================  ==============  ==========  ============  =========  ========  =======  ==========  ========  =======  ======
+Run  Time      Netlist              Stage           WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC      Area (µm²)  Cells     Commit   Record
+===  ========  ===================  ==============  ==========  ============  =========  ========  =======  ==========  ========  =======  ======
+S1   07:24     plain 22-bit lanes   synthesis       not kept    not kept      not run    not run   not run  43,214      87,647    none     01
+S2   07:36     biased 20-bit lanes  synthesis       not kept    not kept      not run    not run   not run  40,921      70,648    none     01
+S3   07:41     biased 22-bit lanes  synthesis       −120.1      −6,197        not run    not run   not run  41,536      74,989    01a3239  01
+S4   08:11     S3 and flag echo     synthesis       −60.6       −8,792        not run    not run   not run  41,520      74,711    b097508  01
+P1   07:41     S2                   placed          not kept    not kept      not run    not run   not run  not kept    not kept  none     02
+P2   07:51     S2                   repaired        −270.7 (1)  −428,328 (1)  +0.11      not run   not run  not kept    not kept  none     02
+P3   07:58     S2                   repaired        −256.9 (1)  −223,152 (1)  +2.23      not run   not run  not kept    not kept  none     02
+P4   08:02     S2                   repaired        −202.5      −141,856      +0.57      not run   not run  not kept    not kept  none     02
+P5   08:06     S2                   repaired        +36.1       0             +0.33      not run   not run  42,619      73,424    4b26102  02
+P6   08:15     S4                   repaired        +29.6       0             not kept   not run   not run  43,306      78,035    none     03
+C1   08:18     P6                   clock tree      −252.3      −33,748       +0.87      not run   not run  not kept    not kept  none     04
+C2   08:23     P6                   clock tree      −15.0       −52           +9.95      not run   not run  not kept    not kept  none     04
+G1   08:25     C2                   global route    failed      failed        not run    95,908    not run  not kept    not kept  none     03, 05
+P7   08:28     S4                   repaired        −70.6       −685          not kept   not run   not run  not kept    not kept  none     03
+C3   08:29     P7                   clock tree      −167.2      −7,998        +10.00     not run   not run  not kept    not kept  none     03
+P8   08:32     S4                   repaired        −131.5      −1,203        not kept   not run   not run  not kept    not kept  none     03
+P9   08:36     S4                   repaired        +25.6       0             not kept   not run   not run  43,334      78,198    none     03
+C4   08:37     P9                   clock tree      0           0             +10.00     not run   not run  not kept    not kept  none     04
+G2   08:38     C4                   global route    −114.9      −226,237      +9.67      1,435     not run  not kept    not kept  none     05
+R1   08:40     G2                   routed          −83.1 (2)   −89,750 (2)   +6.6 (2)   1,435     332 (3)  not kept    not kept  none     04, 05
+P10  08:54     S4                   repaired        +25.8       0             not kept   not run   not run  43,340      78,196    none     03, 04
+C5   08:55     P10                  clock tree      0           0             +10.01     not run   not run  not kept    not kept  none     04
+G3   08:56     C5                   global route    +21.2       0             +10.00     1,152     not run  not kept    not kept  none     05
+R2   08:58     G3                   routed          +28.5 (2)   0 (2)         +8.2 (2)   1,152     332 (3)  43,805      82,923    none     05, 06
+E1   10:37     R2                   ECO             +28.5 (2)   0 (2)         +8.4 (2)   not run   332 (3)  43,805      82,928    none     06
+E2   not kept  S4, gated scan out   ECO             +15.8 (4)   0 (4)         +7.5 (4)   not kept  332 (3)  not kept    84,075    e974b4f  07
+E3   11:48     E2                   ECO             +12.2 (4)   0 (4)         +7.5 (4)   not kept  332 (3)  not kept    84,119    777fc7c  07
+E4   12:36     S4, buffered scan    ECO             not kept    not kept      not kept   not kept  332 (3)  not kept    82,884    1f5d28a  07
+E5   12:56     S4, buffered scan    ECO             not kept    not kept      not kept   not kept  332 (3)  not kept    not kept  b4e95a6  07
+E6   13:23     S4, buffered scan    ECO             +3.7 (2)    0 (2)         +7.0 (2)   not kept  332 (3)  not kept    84,236    1031d57  07
+E7   13:58     E6 before its ECO    ECO             −3.0 (4)    −3.0 (4)      −4.9 (4)   not kept  332 (3)  not kept    not kept  none     07
+E8   14:03     E6 before its ECO    ECO             +7.3 (2)    0 (2)         +7.0 (2)   not kept  332 (3)  43,786      84,377    46e5714  07
+===  ========  ===================  ==============  ==========  ============  =========  ========  =======  ==========  ========  =======  ======
 
 (1) The last line of the timing repair, not the report after it.
 
 (2) Sign-off timing on extracted parasitics, worst of the slow, typical and
 fast corners in both modes (T1 on R1, T2 and the full run F1 on R2, and a
-partial run on E1, record 06).
+partial run on E1, record 06; F6 on E6 and the full run F7 on E8, record 07).
 
 (3) All 332 lie between the pins on the notch edges and the notch (record 05).
+
+(4) The CI flow check on the ECO's own extraction, which agreed with
+sign-off within 3 ps on E1 (record 07).
 
 Placement runs from P6 on use the outline of S4 (record 03). Clock tree
 slacks use wires estimated from placement, and global route slacks the
@@ -83,4 +93,6 @@ Record                  Subject
                         notch
 06_signoff              sign-off timing of the routed layouts and the full
                         sign-off run
+07_scan_gates_and_skew  gated and buffered scan outputs, late clock
+                        branches and the full run on the final layout
 ======================  =====================================================
