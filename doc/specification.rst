@@ -681,6 +681,15 @@ the mean clock arrival at the registers, so the constraints are read again
 once the tree stands. Hold is repaired at the fast corner, and the macro
 inputs need about 50 ps of hold.
 
+The tree builder can hang a branch several buffers deeper than the rest.
+The ECO stage on the routed layout therefore moves the highest branch whose
+flops arrive more than 30 ps after the mean one level up the tree, provided
+that its earliest flop then stays within 30 ps before the mean.
+
+The block is flat and holds no hardened block, so its flat timing with
+extracted parasitics is the only timing there is, and no block timing
+model enters it.
+
 7.2 Resets
 ----------
 
