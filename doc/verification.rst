@@ -283,6 +283,7 @@ The following is open, weak or estimated.
 * The final layout holds 84,377 cells, 5.5% over the estimate of 80,000, and
   78,330 at placement before the clock tree. ``LANES`` stays at 192.
 * Layout E8 was built stage by stage while its scripts changed, not by one
-  clean ``make signoff``. The CI run rebuilds it from a fresh clone.
+  clean ``make signoff``. A CI run from a fresh clone rebuilt the same
+  netlist and final DEF, byte for byte, and a GDS of the same content.
 * No LVS deck exists for the kit. Sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device, and the SRAMs are black boxes.

@@ -210,4 +210,12 @@ parasitics.
 The worst setup path at SS is an input budget path from ``res_ready`` to the
 clock gate of the peak list. E8 was built in this folder stage by stage, as
 the stitch and ECO scripts changed, and not by one clean ``make signoff``.
+The CI run of commit 2201b48 rebuilt it from a fresh clone with the same
+synthesized netlist and final DEF, by SHA-256, and a GDS of the same content
+by KLayout's layout comparison.
+
+::
+
+   913c2864a57019050b48e8ceb391d470e185e367e150c16a74b9deb160a4b994  6_final.def, F7
+   913c2864a57019050b48e8ceb391d470e185e367e150c16a74b9deb160a4b994  6_final.def, CI of 2201b48
 
