@@ -8,6 +8,7 @@
 CHECKS_DIR     := build/checks
 CELL_MODELS    := $(CHECKS_DIR)/cells/cells.f
 CLOCK_GATE     := $(CHECKS_DIR)/cells/asap7sc7p5t_SEQ_LVT_TT_220101.v
+TIE_CELLS      := $(CHECKS_DIR)/cells/asap7sc7p5t_SIMPLE_LVT_TT_201020.v
 MACRO_MODELS   := models/fakeram7_256x256.sv models/fakeram_256x64.sv \
                   models/fakeram7_128x64.sv models/fakeram7_256x32.sv
 RESET_NETLIST  ?= $(SYNTH_NETLIST)
@@ -41,7 +42,7 @@ $(CELL_MODELS): scripts/cell_models.py
 
 reset-check-rtl: $(CELL_MODELS)
 	mkdir -p $(CHECKS_DIR)/reset_rtl
-	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE) tb/reset_check_tb.sv \
+	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE) $(TIE_CELLS) tb/reset_check_tb.sv \
 	    > $(CHECKS_DIR)/reset_rtl/files.f
 	@$(call simulate,$(CHECKS_DIR)/reset_rtl,reset_check_tb,RESET_CHECK,)
 
