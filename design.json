@@ -24,6 +24,7 @@
     "rtl/acq_combine.sv",
     "rtl/acq_cfar.sv",
     "rtl/acq_peaks.sv",
+    "rtl/acq_rev_bit.sv",
     "rtl/acq_ring.sv",
     "rtl/acq_cdc.sv",
     "rtl/amphibole_acq.sv"

@@ -38,6 +38,11 @@ module acq_ring (
     localparam logic [5:0]  STATION        = 6'd1;
     localparam logic [31:0] ID_VALUE       = 32'h4143_5131;
 
+    // Revision 1.1. Every bit comes from a metal-programmable tie cell pair
+    // (acq_rev_bit), so a metal-only fix can change the number.
+    localparam logic [7:0]  REV_MAJOR      = 8'd1;
+    localparam logic [7:0]  REV_MINOR      = 8'd1;
+
     localparam logic [1:0]  KIND_WRITE     = 2'd0;
     localparam logic [1:0]  KIND_READ      = 2'd1;
     localparam logic [1:0]  KIND_WRITE_RSP = 2'd2;
@@ -50,6 +55,7 @@ module acq_ring (
     localparam logic [7:0]  ADDR_DETECT    = 8'h04;
     localparam logic [7:0]  ADDR_COMMAND   = 8'h05;
     localparam logic [7:0]  ADDR_STATUS    = 8'h06;
+    localparam logic [7:0]  ADDR_REV       = 8'h07;
 
     localparam logic [1:0]  WS_DONE        = 2'd0;
     localparam logic [1:0]  WS_LOCKED      = 2'd1;
@@ -159,6 +165,26 @@ module acq_ring (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Revision register
+    // ------------------------------------------------------------------------
+
+    localparam logic [15:0] REV_VALUE = {REV_MAJOR, REV_MINOR};
+
+    logic [15:0] rev_value;
+
+    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_rev
+        acq_rev_bit #(
+            .VALUE (REV_VALUE[bit_index])
+        ) u_bit (
+            .value (rev_value[bit_index])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Read data
+    // ------------------------------------------------------------------------
+
     always_comb begin
         case (frame_register)
             ADDR_ID:      read_value = ID_VALUE;
@@ -167,6 +193,7 @@ module acq_ring (
             ADDR_DOPPLER: read_value = {19'd0, ring_doppler};
             ADDR_DETECT:  read_value = {16'd0, ring_detect};
             ADDR_STATUS:  read_value = {status_passes, 7'd0, status_snapshot, outcome, 1'b0, shown_state};
+            ADDR_REV:     read_value = {16'd0, rev_value};
             default:      read_value = 32'd0;
         endcase
     end

@@ -1,6 +1,6 @@
 // ============================================================================
 // row_origin_cells.v
-// Free models of the clock gate and SRAM macros
+// Free models of the clock gate, tie cells and SRAM macros
 // ============================================================================
 
 module ICGx2_ASAP7_75t_L (
@@ -17,6 +17,22 @@ module ICGx2_ASAP7_75t_L (
             enable_latch = ENA | SE;
 
     assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module TIEHIx1_ASAP7_75t_L (
+    output H
+);
+
+    assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+    output L
+);
+
+    assign L = 1'b0;
 
 endmodule
 
