@@ -173,12 +173,16 @@ Address  Register          Type  Reset       Fields
 0x04     ``DETECT``        RW    0x0000400A  3:0 rounding shift, 15:8 CFAR multiplier K
 0x05     ``COMMAND``       W     0           1:0 command: 1 capture arm, 2 search start, 3 abort
 0x06     ``STATUS``        R     0x00000007  see below
+0x07     ``REV``           R     0x00000101  15:8 major revision, 7:0 minor revision
 =======  ================  ====  ==========  ==============================================
 
 Unused bits of a setup register read as zero and ignore writes. A read of
 ``COMMAND`` returns zero, and a write of command 0 has write status 0 and
-does nothing. A write to ``ID`` or ``STATUS``, or to an address
-above 0x06, has write status 3.
+does nothing. A write to ``ID``, ``STATUS`` or ``REV``, or to an address
+above 0x07, has write status 3 and changes nothing.
+
+``REV`` gives the design revision as major.minor, which reads as 1.1 in this
+release. Bits 31:16 read as zero.
 
 ``STATUS`` has the following fields.
 

@@ -18,8 +18,10 @@ module amphibole_acq_tb;
     localparam logic [7:0] REG_DETECT  = 8'h04;
     localparam logic [7:0] REG_COMMAND = 8'h05;
     localparam logic [7:0] REG_STATUS  = 8'h06;
+    localparam logic [7:0] REG_REV     = 8'h07;
 
     localparam logic [31:0] ID_VALUE      = 32'h4143_5131;
+    localparam logic [31:0] REV_VALUE     = 32'h0000_0101;
     localparam logic [31:0] CODE_RESET    = 32'h007F_FFFF;
     localparam logic [31:0] WINDOW_RESET  = 32'h0001_0000;
     localparam logic [31:0] DOPPLER_RESET = 32'h0000_0A16;
@@ -760,6 +762,7 @@ module amphibole_acq_tb;
                 REG_DOPPLER: value = model_doppler;
                 REG_DETECT:  value = model_detect;
                 REG_STATUS:  value = 32'h0;
+                REG_REV:     value = REV_VALUE;
                 default:     value = 32'h0;
             endcase
             return {KIND_READ_RESPONSE, frame[45:32], value};
@@ -823,6 +826,7 @@ module amphibole_acq_tb;
         expect_read(REG_DETECT,  DETECT_RESET,  what);
         expect_read(REG_COMMAND, 32'h0,         what);
         expect_read(REG_STATUS,  32'h0,         what);
+        expect_read(REG_REV,     REV_VALUE,     what);
 
         // Setup registers and their unused bits
         what = "setup registers";
@@ -847,8 +851,10 @@ module amphibole_acq_tb;
         expect_read(REG_ID, ID_VALUE, what);
         expect_write(REG_STATUS, 32'hFFFF_FFFF, WRITE_NO_SUCH, what);
         expect_read(REG_STATUS, 32'h0, what);
+        expect_write(REG_REV, 32'hFFFF_FEFE, WRITE_NO_SUCH, what);
+        expect_read(REG_REV, REV_VALUE, what);
         what = "unknown addresses";
-        for (int address = 7; address < 256; address += (address < 16) ? 1 : 37) begin
+        for (int address = 8; address < 256; address += (address < 16) ? 1 : 37) begin
             expect_write(8'(address), 32'hFFFF_FFFF, WRITE_NO_SUCH, what);
             expect_read(8'(address), 32'h0, what);
         end
