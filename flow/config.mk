@@ -42,7 +42,8 @@ include $(FLOW_DIR)/outline.mk
 export OUTLINE_DIE         = $(DIE_AREA)
 export OUTLINE_CORE        = $(CORE_AREA)
 
-export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/footprint.tcl
+export REVISION_BITS       = 16
 export PIN_ORDER_FILE      = $(FLOW_DIR)/pin_order.cfg
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 
@@ -93,6 +94,26 @@ export STALL_TRUNK_BUFFER    = BUFx12f_ASAP7_75t_L
 export STALL_TRUNK_INVERTER  = INVx11_ASAP7_75t_L
 export STALL_TRUNK_COUNT     = 16
 export STALL_TRUNK_BRANCHES  = 4
+
+# Spare cell clusters stand on a grid of SPARE_PITCH um, so that every logic
+# cell has one within SPARE_REACH um. Each cluster holds the kinds below
+# (name:master:count), a tie-low cell for their inputs and a free tie-high.
+export SPARE_PITCH           = 30
+export SPARE_REACH           = 25
+export SPARE_CLOCK           = clk_core
+export SPARE_MIX             = flop:SDFHx1_ASAP7_75t_L:3 \
+                               nand2:NAND2x1_ASAP7_75t_L:4 \
+                               nor2:NOR2x1_ASAP7_75t_L:4 \
+                               aoi21:AOI21x1_ASAP7_75t_L:2 \
+                               oai21:OAI21x1_ASAP7_75t_L:2 \
+                               aoi22:AOI22x1_ASAP7_75t_L:1 \
+                               xor2:XOR2x1_ASAP7_75t_L:1 \
+                               ao22:AO22x1_ASAP7_75t_L:2 \
+                               inv1:INVx1_ASAP7_75t_L:4 \
+                               inv4:INVx4_ASAP7_75t_L:1 \
+                               buf2:BUFx2_ASAP7_75t_L:2 \
+                               buf4:BUFx4_ASAP7_75t_L:1 \
+                               hold:HB1xp67_ASAP7_75t_L:3
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -6,6 +6,21 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# The tree is built, so the spare flops now join the other spares under
+# dont_touch, which keeps repair from resizing or removing them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "post_cts.tcl: $spare_flops spare flops held"
+
+# ----------------------------------------------------------------------------
 # Macro clock pins onto register leaves
 # ----------------------------------------------------------------------------
 
