@@ -163,11 +163,11 @@ export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/notch_clearance.tcl
 # ----------------------------------------------------------------------------
 
 # Margins of the timing repair on the routed database (flow/eco.tcl), in ps.
-# The ECO mends only what misses on extracted parasitics. With the 10 ps hold
-# margin of the earlier stages it padded 2,344 paths that sign-off passes.
-export ECO_SETUP_MARGIN       = 0
+# Hold is mended only where it misses on extracted parasitics, since a 10 ps
+# margin padded 2,344 paths that sign-off passes. Setup is mended on the few
+# paths under 15 ps, which leaves room for the top's flat timing.
+export ECO_SETUP_MARGIN       = 15
 export ECO_HOLD_MARGIN        = 0
-export ECO_GATE_LATE          = 30
 
 # Hold buffers come out of paths under ECO_TRIM_SETUP ps of setup slack
 # while ECO_TRIM_HOLD ps of hold slack stays, which leaves room for the

@@ -45,138 +45,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Late clock branches
-# ----------------------------------------------------------------------------
-
-# The tree builder can hang a branch of the clk_core tree several buffers
-# deeper than the rest, which puts its flops well after the other core
-# flops. A branch, behind a clock gate or a tree buffer, whose latest flop
-# arrives more than ECO_GATE_LATE ps after the mean of the core flops is
-# moved one level up the tree, onto the net that feeds the buffer driving
-# it. That takes the buffer's delay off every flop of the branch, so a
-# branch moves only if its earliest flop then stays within ECO_GATE_LATE ps
-# before the mean. The highest such branch moves and the branches below it
-# stay, which adds one load to the upper net rather than one for each leaf.
-proc clock_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-            set output [[$inst findITerm Y] getNet]
-        } elseif {[string match ICG* $master]} {
-            set output [[$inst findITerm GCLK] getNet]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getType] eq "CORE"} {
-            lappend sinks "[$inst getName]/CLK"
-            continue
-        } else {
-            continue
-        }
-        if {$output ne "NULL"} {
-            lappend sinks {*}[clock_sinks $output]
-        }
-    }
-    return $sinks
-}
-
-proc arrival_range {pins} {
-    set earliest ""
-    set latest ""
-    foreach pin $pins {
-        set arrival [get_property [get_pins $pin] arrival_max_rise]
-        if {$arrival eq ""} {
-            continue
-        }
-        if {$earliest eq "" || $arrival < $earliest} {
-            set earliest $arrival
-        }
-        if {$latest eq "" || $arrival > $latest} {
-            set latest $arrival
-        }
-    }
-    return [list $earliest $latest]
-}
-
-proc pin_arrival {iterm} {
-    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-
-set core_flops [get_pins -quiet [all_registers -edge_triggered -clock clk_core -clock_pins]]
-set total 0.0
-set count 0
-foreach pin $core_flops {
-    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne ""} {
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-}
-set mean_arrival [expr {$total / $count}]
-set ::late_limit  [expr {$mean_arrival + $::env(ECO_GATE_LATE)}]
-set ::early_limit [expr {$mean_arrival - $::env(ECO_GATE_LATE)}]
-puts [format "eco.tcl: mean clk_core flop arrival %.1f ps over %d flops" $mean_arrival $count]
-
-# Branches are judged on the tree as built, from the root down, so that a
-# branch below one that moves is passed over.
-proc judge_branch {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-            set output [[$inst findITerm Y] getNet]
-        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-            set output [[$inst findITerm GCLK] getNet]
-        } else {
-            continue
-        }
-        if {$output eq "NULL"} {
-            continue
-        }
-        lassign [arrival_range [clock_sinks $output]] earliest latest
-        set driver [$net getFirstOutput]
-        if {$latest ne "" && $latest > $::late_limit && $driver ne "NULL"
-            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set parent_pin [[$driver getInst] findITerm A]
-            set gain [expr {[pin_arrival $iterm] - [pin_arrival $parent_pin]}]
-            if {$earliest - $gain >= $::early_limit} {
-                lappend ::late_branches [list $inst $iterm $net [$parent_pin getNet] $earliest $latest $gain]
-                continue
-            }
-        }
-        judge_branch $output
-    }
-}
-
-set ::late_branches {}
-judge_branch [[$block findBTerm clk_core] getNet]
-
-set rehung_nets {}
-foreach entry $::late_branches {
-    lassign $entry inst clock_pin feed parent earliest latest gain
-    $clock_pin disconnect
-    $clock_pin connect $parent
-    lappend rehung_nets $feed $parent
-    puts [format "eco.tcl: %s moved from %s to %s, flops %.1f to %.1f ps, about %.1f ps earlier" \
-        [$inst getName] [$feed getName] [$parent getName] $earliest $latest $gain]
-}
-
-# ----------------------------------------------------------------------------
 # Surplus hold buffers
 # ----------------------------------------------------------------------------
 
-# Hold is repaired before the tree's last changes, and the branch moves above
-# make some capture clocks earlier. Where a path now holds less than
-# ECO_TRIM_SETUP ps of setup at the slow corner but has hold to spare at the
-# fast one, its hold buffers come out, from the endpoint back, while the
+# Hold is repaired at the tree stage on estimated wires, and some of its
+# buffers sit on paths that extraction shows to be tight. Where a path holds
+# less than ECO_TRIM_SETUP ps of setup at the slow corner but has hold to
+# spare at the fast one, its hold buffers come out, from the endpoint back, while the
 # hold slack that they leave stays above ECO_TRIM_HOLD ps. Only a buffer
 # that drives a single pin is taken, so that no other endpoint loses hold.
 proc surplus_hold_buffers {setup_limit hold_keep} {
@@ -278,9 +153,6 @@ foreach inst [$block getInsts] {
             dict set changed_nets [$net getName] $net
         }
     }
-}
-foreach net $rehung_nets {
-    dict set changed_nets [$net getName] $net
 }
 foreach name $trimmed_nets {
     set net [$block findNet $name]
