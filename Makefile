@@ -62,7 +62,7 @@ define run_steps
 		$(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; \
 		status=$$?; \
 		seconds=$$(( $$(date +%s) - start )); \
-		grep -hE '^(SIGNOFF|FLOW_CHECK|RESET_CHECK|SCAN_SHIFT|HANDOFF|EQUIVALENCE|VT_SHARE|CLOCK_SKEW|STALL_SLACK|WORST_PATHS|ROW_ORIGIN|ABSTRACT|MODEL)|Verdict|^[0-9]+ passed|FAIL' $(1)/$$step.log | tail -n 8; \
+		grep -hE '^(SIGNOFF|FLOW_CHECK|RESET_CHECK|SCAN_SHIFT|SPARE_CHECK|HANDOFF|EQUIVALENCE|VT_SHARE|CLOCK_SKEW|STALL_SLACK|WORST_PATHS|ROW_ORIGIN|ABSTRACT|MODEL)|Verdict|^[0-9]+ passed|FAIL' $(1)/$$step.log | tail -n 8; \
 		if [ $$status -eq 0 ]; then \
 			echo "STEP $$step PASS $$seconds s" | tee -a $(1)/steps.txt; \
 		else \
@@ -173,7 +173,7 @@ SIGNOFF_DIR         := build/signoff_full
 SIGNOFF_FLOW_TARGET ?= flow
 SIGNOFF_ECO_TARGET  ?= $(if $(shell grep -s '^flow-eco:' flow/flow.mk),flow-eco)
 SIGNOFF_CHECKS      := vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist scan-shift \
-                       flow-check row-origin-proof worst-paths
+                       flow-check spare-check row-origin-proof worst-paths
 SIGNOFF_SETTINGS    := FINAL_DEF=$(ECO_RESULTS)/6_final.def \
                        RESET_NETLIST=build/signoff/$(TOP)/layout/final.v
 

@@ -27,7 +27,8 @@ def read_settings(path):
     settings = {}
     folder = os.path.dirname(os.path.abspath(path))
     with open(path) as config:
-        for line in config:
+        lines = config.read().replace("\\\n", " ").splitlines()
+        for line in lines:
             line = line.split("#")[0].strip()
             include = re.match(r"include\s+\$\(FLOW_DIR\)/(\S+)", line)
             if include:

@@ -18,7 +18,11 @@ clock-skew:
 stall-slack:
 	python3 scripts/timing_check.py stall_slack --def $(FINAL_DEF) --parasitics $(FINAL_PARASITICS)
 
-checks: vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist scan-shift
+# The spare pool against its plan and the revision ties against the RTL
+spare-check:
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --config flow/config.mk --rtl rtl/acq_ring.sv
+
+checks: vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist scan-shift spare-check
 
 # The ten worst setup and hold paths of each mode and corner, with their
 # class. It is a report, and fails only where a session gives no result.
@@ -48,7 +52,7 @@ worst-paths:
 	done; \
 	test $$status -eq 0 && cat $(WORST_PATHS_DIR)/worst_paths.txt
 
-.PHONY: vt-share clock-skew stall-slack checks worst-paths
+.PHONY: vt-share clock-skew stall-slack spare-check checks worst-paths
 
 # ----------------------------------------------------------------------------
 # Row origin proof
