@@ -19,6 +19,7 @@ include tools/tools.mk
 include tools/checks.mk
 include scripts/checks.mk
 -include flow/flow.mk
+include flow/rehearsal.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
