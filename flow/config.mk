@@ -120,15 +120,17 @@ export SPARE_MIX             = flop:SDFHx1_ASAP7_75t_L:3 \
 # ----------------------------------------------------------------------------
 
 # One tree of BUFx12-class cells a clock. The macro clock pins are hung on
-# register leaves after it is built (pre_cts.tcl, post_cts.tcl). Skew is
-# bounded below the 60 ps of the specification, with room for routing.
+# register leaves after it is built (pre_cts.tcl, post_cts.tcl). The tree
+# builder spends skew on setup up to its bound, and routing through the
+# crowded read strip added up to 60 ps more to the branch it had made late,
+# so the bound is 25 ps, well below the 60 ps of the specification.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export CLOCK_TREE_TCL         = $(ROOT_DIR)/tools/clock_tree.tcl
 export CLOCK_WIRE_LAYER       = M5
 export MACRO_CLOCK_PORT       = clk_core
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF           = BUFx16f_ASAP7_75t_L
-export CTS_MAX_SKEW           = 40
+export CTS_MAX_SKEW           = 25
 export CTS_MAX_SLEW           = 45
 export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
 export MACRO_CLOCK_LATE       = 20
