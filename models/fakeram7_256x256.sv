@@ -20,6 +20,11 @@ module fakeram7_256x256 (
     // A testbench cannot reach into the design, so each snapshot macro loads
     // its own file. The band and bank are found in the instance path, which
     // holds u_snap_l1 or u_snap_l5 and g_bank[N] in RTL and netlist alike.
+    // The file is loaded after PRELOAD_EDGES clock edges, once the reset
+    // synchronizers have acted, because registers that start at random
+    // before reset can write one word of the snapshot.
+    localparam int PRELOAD_EDGES = 16;
+
     initial begin
         string folder;
         string path;
@@ -33,8 +38,10 @@ module fakeram7_256x256 (
             if (path.substr(i, i + 6) == "snap_l5") band = "l5";
             if (path.substr(i, i + 6) == "g_bank[") bank = path.getc(i + 7) - "0";
         end
-        if ($value$plusargs("snapshot=%s", folder) && band != "" && bank >= 0)
+        if ($value$plusargs("snapshot=%s", folder) && band != "" && bank >= 0) begin
+            repeat (PRELOAD_EDGES) @(posedge clk);
             $readmemh($sformatf("%s/snap_%s_%0d.hex", folder, band, bank), memory);
+        end
     end
 
     always_ff @(posedge clk) begin
