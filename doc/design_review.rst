@@ -289,3 +289,33 @@ form, with the change that each makes at the ports and what now covers it.
        written straight into that place.
      - ``spread`` run, which fails with the mutant (last beat of the second
        search with bin −3 where bin −2 is expected)
+
+5. Review of Release 1.0
+========================
+
+The review of the signed-off release 1.0 gave one more case, which changed
+the RTL and the floorplan after the freeze. It is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - Release 1.0 has no spare cells in its base layers, so a logic fix
+       found after the base masks are made needs every mask again. Its
+       ``ID`` register reads the same in every revision, so software cannot
+       tell a fixed part from the first one.
+     - medium
+     - Release 1.1 adds the read-only register ``REV`` at 0x07, whose 16
+       bits each come from a tie-high and tie-low pair that one metal edit
+       switches (interface, section 4.3, and specification, section 6.7),
+       and a pool of 1,290 spare cells in 43 clusters on a 30 µm grid
+       (specification, section 6.6).
+     - ``ring`` run (reads ``REV`` and has a write to it refused), the
+       spare check on the final layout, and the metal-only rehearsal of run
+       record 13

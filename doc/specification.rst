@@ -23,7 +23,9 @@ end of the search.
 The block is implemented flat on ASAP7 as ``amphibole_acq``, at 1,473.12 MHz
 (678.83 ps), with 17 SRAM macros. ``LANES`` is a parameter of the top, with a
 default of 192 and an accepted range of 64 to 224. The ports, registers and
-commands are given in the Amphibole-ACQ interface document.
+commands are given in the Amphibole-ACQ interface document. Release 1.1
+adds a revision register and a spare cell pool in the base layers, so that
+a later fix can be made in metal alone (sections 6.6 and 6.7).
 
 The following figures follow from ``LANES``. Each is given for the default.
 
@@ -678,6 +680,99 @@ held against repair and routed on M5 to M7, and repair builds the leaves.
 
 Signals are routed on M2 to M7. M8 and M9 carry power only.
 
+6.6 Spare Cells
+---------------
+
+The base layers carry a pool of spare cells, so that a logic fix after the
+base masks are made can be wired in metal alone. The pool is about 1.5% of
+the logic cells and stands in clusters on a regular grid over the whole
+standard-cell area, so that a fix never has to reach far for a gate.
+
+Grid points lie 30 µm apart in x and y over the extent of the rows. A
+30 µm grid leaves every point within 21.2 µm (half the diagonal) of a grid
+point, inside the 25 µm that a fix wire is allowed to run. A point over a
+macro moves to the nearest row, and it is dropped when that row lies more
+than 15 µm away or another cluster already stands within 15 µm. The pin
+channels between the snapshot columns hold no rows and no logic, so they
+get no clusters. The grid gives the clusters below.
+
+==========================  ========  =====================================
+Region                      Clusters  Grid
+==========================  ========  =====================================
+lane array                  24        4 columns by 6 rows, the west column
+                                      on the region's edge
+north-west leg              19        5 rows from the read strip to the
+                                      north edge, around the grid macros,
+                                      with the capture corner in the west
+                                      column and the back end by the notch
+                                      in the east column
+total                       43
+==========================  ========  =====================================
+
+Each cluster holds the cells listed below. The mix covers the small fixes
+that a logic change after sign-off usually needs: a gate, an inverted
+enable, a register stage or a repaired hold path.
+
+=========  ======================  =====  ===================================
+Kind       Cell                    Count  Use
+=========  ======================  =====  ===================================
+``flop``   ``SDFHx1``              3      register stage, the flop that every
+                                          register of the block uses
+``nand2``  ``NAND2x1``             4      general logic
+``nor2``   ``NOR2x1``              4      general logic
+``aoi21``  ``AOI21x1``             2      enables and set/clear terms
+``oai21``  ``OAI21x1``             2      enables and set/clear terms
+``aoi22``  ``AOI22x1``             1      two-way select
+``xor2``   ``XOR2x1``              1      compare and polarity
+``ao22``   ``AO22x1``              2      2:1 multiplexer with an inverter,
+                                          since the kit has no mux cell
+``inv1``   ``INVx1``               4      polarity
+``inv4``   ``INVx4``               1      stronger drive
+``buf2``   ``BUFx2``               2      repeater
+``buf4``   ``BUFx4``               1      repeater for a longer wire
+``hold``   ``HB1xp67``             3      hold repair after a fix
+tie        ``TIELOx1``             1      drives every spare input
+tie        ``TIEHIx1``             1      unconnected, for an input that a
+                                          fix must hold high
+=========  ======================  =====  ===================================
+
+The 43 clusters hold 1,290 spare cells and 86 tie cells, 1.5% of the logic
+cells of the routed block. Spare outputs are open, and spare flops have D,
+SE and SI tied low, so a flop is a plain register until a fix rewires it.
+The spare flops are clocked by ``clk_core`` from the register tree, so a
+fix needs no new clock wire. They are added after the scan chains are
+stitched and are in no chain (section 7.4).
+
+Spares are named ``spare_NN_KIND_I``, with ``NN`` the cluster and ``I`` the
+index within the kind. The tie cells are ``spare_NN_tie_low`` and
+``spare_NN_tie_high``, and the tie net is ``spare_NN_low``. Every later step
+tells spares by the ``spare_`` prefix. ``flow/spare_cells.tcl`` inserts them
+after global placement, after the stall trunk and the scan stitch and
+before the clock tree, and detailed placement gives them legal sites. The
+gates, tie cells and tie nets are dont_touch from the start. The flops are
+made dont_touch once the tree is built, because the tree builder stops on a
+dont_touch sink. The outline is unchanged, and the spares raise the
+utilization of the notched core by about 0.2 points.
+
+6.7 Revision Ties
+-----------------
+
+Each of the 16 bits of ``REV`` (major 15:8 and minor 7:0, interface section
+4.3) comes from a ``TIEHIx1`` and a ``TIELOx1`` cell side by side, of which
+one drives the bit's net into the read multiplexer. A bit is flipped by one
+metal edit, which moves the net from one cell's output to its neighbour's.
+
+``acq_rev_bit`` instantiates both cells under ``dont_touch``. Synthesis
+then keeps the unused cell and reads the used one's output as a net, so
+the constant is not folded into the multiplexer. In the layout, the
+floorplan step marks both cells and their nets dont_touch before the tie
+repair, which would otherwise replace the driving cell with copies at its
+loads and remove the other (``flow/revision_ties.tcl``). The mark stays in
+the database and holds the cells against resizing, buffering and the ECO
+stage. After global placement each pair is fixed on adjacent sites next to
+the place of its driving cell. The equivalence checks read each tie cell's
+Liberty function, a constant, which equals the RTL's value.
+
 7. Clocking
 ===========
 
@@ -706,10 +801,12 @@ the mean clock arrival at the registers, so the constraints are read again
 once the tree stands. Hold is repaired at the fast corner, and the macro
 inputs need about 50 ps of hold.
 
-The tree builder can hang a branch several buffers deeper than the rest.
-The ECO stage on the routed layout therefore moves the highest branch whose
-flops arrive more than 30 ps after the mean one level up the tree, provided
-that its earliest flop then stays within 30 ps before the mean.
+The tree builder spends skew on setup up to its bound, and routing adds to
+it where the clock wires cross crowded areas. The bound is therefore 25 ps,
+and the tree is not changed after routing. On the first layouts of release
+1.1, a bound of 40 ps left a branch over the read strip one buffer deeper
+than the rest and 60 ps late once routed, and moving late branches one level
+up the tree after routing crowded single nets with up to 24 moved buffers.
 
 The block is flat and holds no hardened block, so its flat timing with
 extracted parasitics is the only timing there is, and no block timing
@@ -765,7 +862,8 @@ stitches 16 chains after global placement. Chains 0 to 14 hold the
 of its strip and returns down the east half, so both ends lie near its pins
 on the south edge. Falling-edge flops head a chain, which therefore needs no
 lockup latch. A chain never ends on the first stage of a synchronizer, and a
-buffer beside the tail drives ``scan_out``.
+buffer beside the tail drives ``scan_out``. The 129 spare flops are added
+after the stitch and belong to no chain.
 
 In ``shift`` mode ``scan_en`` is 1, both clocks run at 10 ns and the scan ports
 have 2.0 ns budgets. In ``func`` mode ``scan_en`` is 0 and the scan ports carry
