@@ -118,13 +118,13 @@ through a SPEF, and setup is repaired only where it misses.
 
 The three ECO runs are compared below, on the ECO's own extraction.
 
-=============  ==================  ====================  ==========  =============
-Margins (ps)   Before (setup/hold)  After (setup/hold)   New cells   Nets rerouted
-=============  ==================  ====================  ==========  =============
-5 and 10 (1)   +49.6 / −14.3 (1)   +17.8 / +10.0 (1)     62          17,318
-5 and 10       +25.6 / +3.1        +25.3 / +12.2         2,344       5,446
-0 and 0        +25.6 / +3.1        +25.3 / +8.9          5           38
-=============  ==================  ====================  ==========  =============
+=============  ===================  ====================  ==========  =============
+Margins (ps)   Before (setup/hold)  After (setup/hold)    New cells   Nets rerouted
+=============  ===================  ====================  ==========  =============
+5 and 10 (1)   +49.6 / −14.3 (1)    +17.8 / +10.0 (1)     62          17,318
+5 and 10       +25.6 / +3.1         +25.3 / +12.2         2,344       5,446
+0 and 0        +25.6 / +3.1         +25.3 / +8.9          5           38
+=============  ===================  ====================  ==========  =============
 
 (1) Timed without the extraction.
 

@@ -61,6 +61,11 @@ S5   17:01     result slice         synthesis       not kept    not kept      no
 E11  17:16     S5, notch pockets    ECO, hold trim  +30.8 (2)   0 (2)         +7.5 (2)   not kept  0        not kept    not kept  none     09
 E12  18:05     S4, stock placement  ECO, guards     not run     not run       not run    not kept  0 (6)    not kept    not kept  none     08
 E13  18:19     S5, notch guards     ECO, hold trim  +30.8 (2)   0 (2)         +8.0 (2)   not kept  0        see F9      see F9    85e2554  09, 11
+S6   23:05     revision register    synthesis       not kept    not kept      not run    not run   not run  41,544      74,796    d6a1e46  12
+E14  23:20     S6, 1,118 spares     ECO, moves      +21.2 (2)   0 (2)         +7.9 (2)   2,143     0        not kept    not kept  none     12
+E15  23:40     S6, 1,290 spares     ECO, moves      −49.5 (4)   not kept      −26.0 (4)  2,093     0        not kept    not kept  none     12
+E16  00:07     E15 before its ECO   ECO, no moves   +20.7 (2)   0 (2)         +8.4 (2)   2,093     0        not kept    not kept  1c61817  12
+E17  00:49     S6, tree bound 25    ECO, no moves   +25.6 (2)   0 (2)         +8.3 (2)   2,071     0        see F11     see F11   34bcf59  12, 13
 ===  ========  ===================  ==============  ==========  ============  =========  ========  =======  ==========  ========  =======  ======
 
 (1) The last line of the timing repair, not the report after it.
@@ -69,7 +74,8 @@ E13  18:19     S5, notch guards     ECO, hold trim  +30.8 (2)   0 (2)         +8
 fast corners in both modes (T1 on R1, T2 and the full run F1 on R2, and a
 partial run on E1, record 06; F6 on E6 and the full run F7 on E8, record 07;
 F8 on E9, T3 on E10, T4 on E11 and T5 on E13, records 08 and 09; the clean
-runs F9 and F10 on E13, record 11).
+runs F9 and F10 on E13, record 11; T6 on E14, T7 on E16, T8 and the clean
+run F11 on E17, record 12).
 
 (3) All 332 lie between the pins on the notch edges and the notch (record 05).
 
@@ -88,6 +94,11 @@ E9 was signed off in the full run F8, which failed only ``routing`` (record
 and T5), E13 also by ``--only routing``, and E13 is the layout that the clean
 ``make signoff`` run F9 rebuilt at commit 85e2554, with the same final DEF
 (record 11).
+
+E14, E16 and E17 were checked by partial sign-off runs (T6, T7 and T8), and
+E17 is the layout that the clean ``make signoff`` run F11 rebuilt at commit
+6c7e470, with the same final DEF (record 12). The rehearsal run M1 changed a
+copy of E17 in metal only (record 13).
 
 Placement runs from P6 on use the outline of S4 (record 03). Clock tree
 slacks use wires estimated from placement, and global route slacks the
@@ -125,4 +136,8 @@ Record                  Subject
                         read-back and the faults of the earlier views
 11_clean_signoff        the clean ``make signoff`` runs F9 and F10 on the
                         final layout E13
+12_release_1_1          the revision ties and spare pool of release 1.1, its
+                        trial layouts, the random-start gate runs and the
+                        clean run F11
+13_metal_fix_rehearsal  a metal-only change on a copy of the 1.1 database
 ======================  =====================================================

@@ -1,15 +1,15 @@
 name,figure,value
 amphibole_acq,bench_pass_cycles,82266
-amphibole_acq,cell_area_um2,11961.4
+amphibole_acq,cell_area_um2,12071.5
 amphibole_acq,core_area_um2,77328.8
 amphibole_acq,die_area_um2,79753.1
 amphibole_acq,excepted_endpoints,404
 amphibole_acq,exceptions,8
-amphibole_acq,hold_slack_ns,0.008032
+amphibole_acq,hold_slack_ns,0.00831
 amphibole_acq,max_delays_ns,0.67883
 amphibole_acq,period_ns,0.67883
-amphibole_acq,power_mw,131.201
-amphibole_acq,setup_slack_ns,0.030849
-amphibole_acq,synth_cells,75081
+amphibole_acq,power_mw,131.373
+amphibole_acq,setup_slack_ns,0.025623
+amphibole_acq,synth_cells,74779
 amphibole_acq,timed_endpoints,66844
-amphibole_acq,wire_length_um,974669
+amphibole_acq,wire_length_um,1.04587e+06
