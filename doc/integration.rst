@@ -19,11 +19,17 @@ ring leave on the two inner edges of the notch, facing the tracking block.
 Its function, ports and registers are given in the Amphibole-ACQ
 specification and interface documents.
 
-The figures of this document come from run F10, a full ``make signoff``
-from a fresh clone at commit 3c7c757, which built the final layout E13. It
-contains the full sign-off run on E13, the project's own checks on the same
-layout and, as its last step, ``make handoff``, which wrote and checked the
-views of section 9.
+This document describes release 1.1. It adds to release 1.0 the read-only
+revision register ``REV`` (section 6) and a pool of spare cells in the base
+layers (section 10), so that a later fix can be made in metal alone. The
+outline, the pins, the port budgets and the power grid are those of
+release 1.0.
+
+The figures of this document come from run F11, a full ``make signoff``
+from a fresh clone at commit 6c7e470, which built the final layout E17. It
+contains the full sign-off run on that layout, the project's own checks on
+the same layout and, as its last step, ``make handoff``, which wrote and
+checked the views of section 9.
 
 2. Outline
 ==========
@@ -106,33 +112,33 @@ supply pins ``VDD`` and ``VSS`` are the power grid (section 8).
 
 The block has two asynchronous clocks, listed below. Both must run while
 their resets are asserted. The latency is the mean clock arrival at the
-block's registers, measured from the clock port in F10.
+block's registers, measured from the clock port in the run of section 1.
 
 =============  ==========  ==============  ======  ========  ========  ========
 Clock          Period      Uncertainty     Mode    SS        TT        FF
 =============  ==========  ==============  ======  ========  ========  ========
-``clk_core``   678.83 ps   20 ps setup,    func    306.4 ps  234.9 ps  195.0 ps
+``clk_core``   678.83 ps   20 ps setup,    func    314.3 ps  239.3 ps  196.8 ps
                            8 ps hold
-``clk_ring``   4.000 ns    120 ps setup,   func    63.2 ps   47.1 ps   38.0 ps
+``clk_ring``   4.000 ns    120 ps setup,   func    79.0 ps   58.7 ps   47.5 ps
                            8 ps hold
 both           10.000 ns   as above        shift   as above
 =============  ==========  ==============  ======  ========  ========  ========
 
-The block was closed with the skew below, measured in F10 by the project's
-own checks and by sign-off. Port registers are the registers on the paths from and to
-the ports. The skew of a port register is its distance from the mean
+The block was closed with the skew below, measured in that run by the
+project's own checks and by sign-off. Port registers are the registers on
+the paths from and to the ports. The skew of a port register is its distance from the mean
 arrival, because the budgets count from the mean, and its limit is 5% of
 the period.
 
 ====================================  ============  =========  =================
 Skew                                  Measured      Limit      Source
 ====================================  ============  =========  =================
-``clk_core`` flops, SS                38.4 ps       60 ps      own check
-``clk_core`` flops, FF                39.3 ps       60 ps      own check
-lane accumulators, SS                 22.2 ps       reported   own check
-lane accumulators, FF                 30.8 ps       reported   own check
-``clk_core`` port registers, SS       15.8 ps       33.9 ps    sign-off
-``clk_ring`` port registers, SS       1.6 ps        200 ps     sign-off
+``clk_core`` flops, SS                43.4 ps       60 ps      own check
+``clk_core`` flops, FF                30.0 ps       60 ps      own check
+lane accumulators, SS                 24.7 ps       reported   own check
+lane accumulators, FF                 14.2 ps       reported   own check
+``clk_core`` port registers, SS       25.9 ps       33.9 ps    sign-off
+``clk_ring`` port registers, SS       5.5 ps        200 ps     sign-off
 ====================================  ============  =========  =================
 
 4.2 Port Budgets
@@ -168,11 +174,11 @@ held at 0 in ``func`` and at 1 in ``shift``.
 
 In the hand-off SDC each budget is written against a reference register
 whose clock arrival is the mean (``-reference_pin``),
-``u_lanes_l5.g_group[6].value_i[0]`` for ``clk_core`` and
-``u_cdc.u_sync_acknowledge.meta`` for ``clk_ring``. These are the registers
-that sign-off chose at SS in F10. The smallest margins at the ports in F10 are
-+50.4 ps of setup at SS from ``smp_data[0]`` and +8.0 ps of hold at FF from
-``ring_in_frame[26]``.
+``u_lanes_l5.g_group[10].value_q[0]`` for ``clk_core`` and
+``u_ring.ring_code[13]`` for ``clk_ring``. These are the registers that
+sign-off chose at SS in the run of section 1. The smallest margins at the
+ports in that run are +57.7 ps of setup at SS from ``res_ready`` and
++11.2 ps of hold at FF from ``ring_in_frame[47]``.
 
 4.3 Drivers and Loads
 ---------------------
@@ -223,19 +229,38 @@ The block is station 1 on the register ring. Frames from the previous
 station enter on ``ring_in_valid`` and ``ring_in_frame``, and leave for the
 next station on ``ring_out_valid`` and ``ring_out_frame`` one ``clk_ring``
 cycle later. Frames for other stations pass unchanged. The frame format and
-the register map are given in section 4 of the interface document, and a
-read of the ``ID`` register at address 0x00 returns 0x41435131.
+the register map are given in section 4 of the interface document.
+
+Two read-only registers identify the block, as listed below. A write to
+either has write status 3 and changes nothing.
+
+=======  ===========  ==========  ==========================================
+Address  Register     Value       Fields
+=======  ===========  ==========  ==========================================
+0x00     ``ID``       0x41435131  constant
+0x07     ``REV``      0x00000101  15:8 major revision, 7:0 minor revision,
+                                  1.1 in this release, 31:16 zero
+=======  ===========  ==========  ==========================================
+
+Each of the 16 bits of ``REV`` comes from a pair of tie cells on adjacent
+sites, a ``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L``, of which one
+drives the bit's net into the read multiplexer. The cells of bit N are
+``u_ring.g_rev[N].u_bit.u_tie_high`` and ``u_ring.g_rev[N].u_bit.u_tie_low``.
+In this release bits 0 and 8 are driven by the tie-high cell and the other
+14 bits by the tie-low cell. Both cells of every pair and their nets are
+dont_touch. A metal-only change sets a new revision by moving these nets
+(section 10.2).
 
 7. Scan
 =======
 
-Every register is a scan flop on one of 16 chains. In ``shift`` mode
-``scan_en`` is 1 and both clocks run at 10 ns (100 MHz). In function
-``scan_en`` must be held at 0, which also holds every ``scan_out`` at 0,
-because each scan output is gated with ``scan_en``. The chains are listed
-below. The scan flop has an inverting scan output, so a chain inverts its
-data once for each flop, and a chain of odd length delivers its input
-inverted.
+Every register of the design is a scan flop on one of 16 chains. In
+``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz). In
+function ``scan_en`` must be held at 0, which also holds every ``scan_out``
+at 0, because each scan output is gated with ``scan_en``. The chains are
+listed below. The scan flop has an inverting scan output, so a chain
+inverts its data once for each flop, and a chain of odd length delivers its
+input inverted.
 
 ==========  ============  =====  ========  ===============================
 Chains      Clock         Flops  Inverts   Pins
@@ -250,6 +275,10 @@ rising edge leaves ``scan_out[N]`` after as many further edges as the chain
 has flops, less one. The order of each chain is written by the layout flow
 with the final layout, and the project's scan shift simulation flushed all
 16 chains of the final netlist without a mismatch.
+
+The 129 spare flops of section 10 are added after the chains are stitched
+and are in no chain. A register that a fix builds from a spare flop is
+therefore not scanned.
 
 8. Power
 ========
@@ -277,21 +306,22 @@ The static drop limit of 3% of the supply on each rail is the block's own
 share of the chip's drop budget. It counts from the feed points on the M9
 straps to the cell rails. Drops add across the levels of a hierarchy, so
 the drop in the chip's bumps, package and upper grid down to those points
-must fit in the chip's budget less the block's 3%. The block's drops in F10
-are listed below.
+must fit in the chip's budget less the block's 3%. The block's drops in the
+run of section 1 are listed below.
 
 ======  ================  =====  ======================================
 Rail    Drop              Limit  Worst point
 ======  ================  =====  ======================================
-VDD     1.50% (10.5 mV)   3%     a CFAR row buffer at (87.7, 246.0)
-VSS     1.97% (13.8 mV)   3%     a CFAR row buffer at (106.0, 245.6)
+VDD     1.56% (11.0 mV)   3%     the clock buffer of an L5 snapshot
+                                 macro at (203.2, 85.6)
+VSS     2.77% (19.4 mV)   3%     the same buffer at (203.2, 85.9)
 ======  ================  =====  ======================================
 
 The drop was computed from the cells' power on the workload and from the
 macro power that the specification gives (1.5 mW for each 256x256 macro
 and 0.6 mW for each smaller one), so it is an estimate. On the workload the
-block drew 131.2 mW at TT in F10, a figure that rests on the same macro
-power and is an estimate too.
+block drew 131.4 mW at TT in that run, a figure that rests on the same
+macro power and is an estimate too.
 
 9. Hand-off Views
 =================
@@ -307,9 +337,10 @@ the state of the work tree, the database and DEF with their SHA-256, and
 the verdict of the sign-off report. A missing report, a verdict other than
 ``SIGNOFF PASS``, or a report on another DEF or GDS is stated there as not
 signed off, and the target then fails. ``HANDOFF_REPORT`` names another
-report. The manifest of F10 gives commit 3c7c757 and a work tree with one
-changed file, the table of sign-off figures in ``runs/``, which the
-sign-off run had rewritten before the views were written.
+report. The manifest of the run of section 1 gives commit 6c7e470 and a
+work tree with one changed file, the table of sign-off figures in
+``runs/``, which the sign-off run had rewritten before the views were
+written.
 
 ==================  ============================  ============================================
 View                File                          Contents
@@ -335,7 +366,8 @@ layers, which are the implant, well and base layers, M1 to M9 and Pad
 rectangle on its layer at its position in the DEF. ``make handoff`` reads
 the abstract back as the only macro of an empty layout and compares its
 outline, its obstructions and the 210 pins with the die outline, the pin
-order and the pins of the DEF. In F10 on E13 it printed the line below.
+order and the pins of the DEF. In the run of section 1 it printed the line
+below.
 
 ::
 
@@ -355,18 +387,19 @@ layouts under those names. Signal pins are drawn on datatype 251 of M4
 supplies carry no text and are the M9 straps.
 
 The layout holds no metal fill, because the kit's platform gives no fill
-rules. Its rows are filled with 42,318 filler cells, 61,926 decap cells and
+rules. Its rows are filled with 40,967 filler cells, 60,969 decap cells and
 4,133 tap cells.
 
 9.4 Netlist, SPEF and SDC
 -------------------------
 
-The netlist holds the 83,511 standard cells and 17 macros of the final
+The netlist holds the 84,227 standard cells and 17 macros of the final
 layout, with the scan chains stitched. The standard cells include 42 clock
-gates. The netlist leaves out the 108,377 filler, decap and tap cells,
-which have no timing view and no function. The SPEF files are the sign-off
-run's extraction of the final layout. One set of RC rules serves both
-corners, so the two files are the same. The SDC holds the constraints of
+gates, the 32 tie cells of ``REV`` and the 1,290 spare cells and 86 tie
+cells of the spare pool. The netlist leaves out the 106,069 filler,
+decap and tap cells, which have no timing view and no function. The SPEF
+files are the sign-off run's extraction of the final layout, and the two
+files are the same (section 11). The SDC holds the constraints of
 the func mode as sign-off read them, with every value written out (ps and
 fF, the units of the cell libraries). It holds the assumed input driver and
 output load of section 4.3, and no ``shift`` mode.
@@ -387,13 +420,105 @@ block's instance as to any cell.
 netlist under the SDC's clocks, derate and budgets, and compares the setup
 and hold slack at 13 ports of the sample bus, the result stream and the
 register ring with the block's netlist and SPEF at the same corner. All 52
-slacks agreed within 1.0 ps in F10 on E13. The block's own timing takes
-credit for the clock path that an output's launching register shares with
-the reference register, up to 15.1 ps at SS on ``res_valid`` and
-``res_data``. A model cannot carry that credit, so its output slacks are
+slacks agreed within 3.0 ps in the run of section 1. The block's own
+timing takes credit for the clock path that an output's launching register
+shares with the reference register, up to 14.1 ps at SS on ``res_valid``
+and ``res_data``. A model cannot carry that credit, so its output slacks are
 smaller by that amount than those of the block.
 
-10. Estimates and Limits
+10. Spare Cells and Metal-Only Changes
+======================================
+
+10.1 Spare Pool
+---------------
+
+The base layers carry a pool of spare cells, so that a logic fix after the
+base masks are made can be wired in metal alone. The pool stands in 43
+clusters on a 30 µm grid over the rows, 24 in the lane array and 19 in the
+north-west leg. A grid point over a macro moves to the nearest row, and the
+pin channels between the snapshot columns, which hold no rows, get no
+cluster. The grid keeps every logic cell within 25 µm of a cluster, the
+length that a fix wire is allowed to run. On the final layout of run F11
+the farthest logic cell lay 21.1 µm from the centre of its nearest
+cluster. The DEF gives the place of every cluster.
+
+Each cluster holds the 30 spare cells and 2 tie cells listed below, so the
+pool has 1,290 spare cells and 86 tie cells in all. The spare cells are
+1.56% of the 82,851 logic cells of the final layout.
+
+==============  ========================  =====  ==========================
+Kind            Cell                      Count  Inputs on the tie net
+==============  ========================  =====  ==========================
+``flop``        ``SDFHx1_ASAP7_75t_L``    3      D, SE, SI
+``nand2``       ``NAND2x1_ASAP7_75t_L``   4      A, B
+``nor2``        ``NOR2x1_ASAP7_75t_L``    4      A, B
+``aoi21``       ``AOI21x1_ASAP7_75t_L``   2      A1, A2, B
+``oai21``       ``OAI21x1_ASAP7_75t_L``   2      A1, A2, B
+``aoi22``       ``AOI22x1_ASAP7_75t_L``   1      A1, A2, B1, B2
+``xor2``        ``XOR2x1_ASAP7_75t_L``    1      A, B
+``ao22``        ``AO22x1_ASAP7_75t_L``    2      A1, A2, B1, B2
+``inv1``        ``INVx1_ASAP7_75t_L``     4      A
+``inv4``        ``INVx4_ASAP7_75t_L``     1      A
+``buf2``        ``BUFx2_ASAP7_75t_L``     2      A
+``buf4``        ``BUFx4_ASAP7_75t_L``     1      A
+``hold``        ``HB1xp67_ASAP7_75t_L``   3      A
+``tie_low``     ``TIELOx1_ASAP7_75t_L``   1      none, drives the tie net
+``tie_high``    ``TIEHIx1_ASAP7_75t_L``   1      none, output open
+==============  ========================  =====  ==========================
+
+A spare is named ``spare_NN_KIND_I``, with ``NN`` the cluster from 00 to
+42, ``KIND`` as in the table and ``I`` its index within the kind from 0
+(``spare_07_nand2_2``, for example). The tie cells are ``spare_NN_tie_low``
+and ``spare_NN_tie_high``, and the tie net is ``spare_NN_low``.
+
+Every input of a spare is on its cluster's tie net, which
+``spare_NN_tie_low`` holds low, and every output (``Y``, ``QN``) is open.
+``spare_NN_tie_high`` is unconnected and serves an input that a fix must
+hold high. The clock pin of each of the 129 spare flops is on ``clk_core``,
+on a leaf of the register tree, so a fix that uses a spare flop needs no
+new clock wire. The spare cells, the tie cells and the tie nets are
+dont_touch in the database, which keeps repair from resizing, buffering or
+removing them.
+
+10.2 Metal-Only Change
+----------------------
+
+A change after the base masks keeps every cell of the signed-off layout,
+fill included, in its place, and changes only the metal and vias. It is
+made on a copy of the final database of the ECO stage, the layout that
+sign-off judged, in the following steps.
+
+1. Read the routed database with its constraints.
+2. Rewire the pins of spare and tie cells with connect and disconnect only.
+   No cell is added, moved, resized or removed, and the fillers stay in,
+   unlike in the ECO stage of the flow. The dont_touch flag of each
+   rewired cell and net must be lifted for the edit and set again after
+   it, because the database refuses to rewire a dont_touch object.
+3. Take out the wires of every touched net, including the tie net that a
+   used spare leaves.
+4. Route incrementally, with global routing in its incremental mode and
+   then detailed routing.
+5. Check the base layers against the signed-off database with sign-off's
+   frozen check, keeping ``base_layers`` (the same cells in the same places,
+   fill too), ``pins``, ``pin_order`` and ``outline``. The change has a
+   sign-off configuration of its own with the block's limits.
+6. Re-run the full sign-off on the changed layout, and write the views of
+   section 9 from it.
+
+A new revision is set in the same way. A bit of ``REV`` is flipped by
+moving its net from the output of one tie cell of its pair to that of the
+neighbouring cell, while the unused cell's net moves the other way, so that
+each net keeps one driver. A fix that uses a spare flop needs no new clock
+wire, since the flop is already on the register tree.
+
+``make rehearsal`` (``flow/rehearsal.mk``) runs steps 1 to 5 on a copy of
+the final database. It flips bit 1 of ``REV``, which then reads 1.3, and
+puts a spare buffer in series with one load of a ``clk_ring`` net, then
+runs sign-off's ``frozen`` and ``routing`` checks with
+``signoff/rehearsal.toml``. It does not run step 6. Run record 13 gives its
+result.
+
+11. Estimates and Limits
 ========================
 
 The following figures are estimates, or rest on checks with known limits.
@@ -403,13 +528,16 @@ The following figures are estimates, or rest on checks with known limits.
 * The static drop and the power rest on the specification's macro power,
   not on a power view of the memories.
 * Sign-off's DRC check runs the kit's deck on 162 of the die's 810 windows.
-  It left 88,565 markers in 14 rules that stock blocks break too unjudged,
-  most of them in the via arrays of the supply grid.
+  It left 90,310 markers in 14 rules that stock blocks break too
+  unjudged, most of them in the via arrays of the supply grid.
 * The kit has no LVS deck. Sign-off traces the metal and vias of the GDS to
   the cells' pins, extracts no device and takes the SRAMs as black boxes.
 * The abstract's extent is its bounding box (section 2).
+* One set of RC rules serves every corner, because the kit has one. The slow
+  and fast SPEF are therefore the same file, and hold at FF and setup at SS
+  rest on the same wires.
 
-11. Provided by the Chip
+12. Provided by the Chip
 ========================
 
 The chip must provide the following to the block.

@@ -1,15 +1,170 @@
 ..
    ============================================================================
    release.rst
-   Release notes of Amphibole-ACQ 1.0
+   Release notes of Amphibole-ACQ
    ============================================================================
 
-=====================================
-Amphibole-ACQ: Release Notes for 1.0
-=====================================
+==================================
+Amphibole-ACQ: Release Notes
+==================================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Release
+-----------
+
+Amphibole-ACQ 1.1 is release 1.0 with a revision register and a pool of
+spare cells added to its base layers, so that the next change can be made
+in metal alone. Its function, ports, outline, pins, port budgets and power
+grid are those of release 1.0. The block holds 17 SRAM macros and
+84,227 standard cells, of which 1,290 are spare cells and 86 their tie
+cells.
+
+The release is signed off. Run F11, one ``make signoff`` from a fresh clone
+at commit 6c7e470, rebuilt the block from its RTL to GDS as layout E17, gave
+``SIGNOFF PASS`` with the outline goal, passed every own check and wrote the
+hand-off views from the database that it signed off. The commits after
+6c7e470 change documents, tool notes and records only, and the release is
+tagged ``v1.1``. Release 1.0 stays buildable from its commit 3c7c757 (tag
+``v1.0``).
+
+1.2 Changes
+-----------
+
+The review of release 1.0 found that a logic fix after the base masks
+would need every mask again, and that software cannot tell one revision of
+the block from another (design review DR-21). The changes below follow.
+
+=================================  ==========================================================
+Change                             Reason
+=================================  ==========================================================
+``REV`` register at ring address   software reads the revision as major.minor, 1.1 here; each
+0x07 (interface, section 4.3)      of its 16 bits is a tie-high and tie-low pair that one
+                                   metal edit switches (specification, section 6.7)
+spare pool of 43 clusters on a     a fix finds gates, flops and hold cells within 25 µm of
+30 µm grid (specification,         any logic cell, wired in metal alone; spare flops are
+section 6.6)                       clocked from the register tree and in no scan chain
+clock tree bound of 25 ps in       on the first 1.1 layouts a bound of 40 ps left a branch
+place of 40 ps                     over the read strip 60 ps late once routed (run record 12)
+no clock branch moves in the ECO   the moves crowded single nets and cost setup and hold on
+stage, setup mended under 15 ps    the 1.1 layouts (run record 12)
+snapshot model loads its preload   gate-level runs from random starts let the capture write
+after 16 clock edges               one preloaded word before the reset acted (run record 12)
+=================================  ==========================================================
+
+A metal-only change was rehearsed on a copy of the signed-off database with
+``make rehearsal``: revision bit 1 flipped (``REV`` 1.3) and a spare buffer
+put into a ``clk_ring`` net, with no cell added, moved or removed, 4 nets
+rerouted, no router marker, and sign-off's ``frozen`` and ``routing``
+checks passed (run M1, run record 13). The rehearsal
+is not a release.
+
+1.3 Targets and Results
+-----------------------
+
+The targets of the specification are listed below with the figures of
+layout E17 in run F11. Figures marked "own" come from the project's own
+checks in the same run.
+
+=========================  ======================  ==================================  ======
+Target                     Limit                   Measured on E17                     Source
+=========================  ======================  ==================================  ======
+setup at SS, ``clk_core``  slack ≥ 0 at 678.83 ps  +25.6 ps                            F11
+setup at SS, ``clk_ring``  slack ≥ 0 at 4.0 ns     +1,216 ps                           F11
+hold at FF, both clocks    slack ≥ 0               +8.3 ps                             F11
+scan shift at 100 MHz      slack ≥ 0               setup +315 ps, hold +8.3 ps         F11
+port budgets               305 ps in, 270 ps out,  met, port skew 25.9 ps              F11
+                           2.0 ns on the ring
+skew across core flops     ≤ 60 ps                 43.4 ps at SS, 30.0 ps at FF        own
+pass interval              ≤ 82,500 cycles         82,266 cycles                       F11
+results against the model  bit for bit             12 of 12 runs on the RTL, 24 of 24  F11
+                                                   on the netlists
+revision register          reads 1.1               ``REV`` 0x00000101, writes refused  F11
+spare cells                about 1.5%, a cluster   1,290 in 43 clusters, 1.56%,        own
+                           within about 25 µm      farthest logic cell 21.1 µm
+outline                    79,753.0 to 79,753.2    79,753.1 µm²                        F11
+                           µm² bounding box
+SLVT share                 ≤ 32% of cells          8.71% of 84,227 cells               own
+static drop                ≤ 3% a rail             VDD 1.56%, VSS 2.77%                F11
+signal layers              M1 to M7                0 signal nets above M7              F11
+DRC and LVS                no error                pass, with the limits of section    F11
+                                                   1.5
+router markers             none                    0                                   F11
+scan chains                16, full scan           15,113 flops shift without a        own
+                                                   mismatch, spare flops in no chain
+=========================  ======================  ==================================  ======
+
+1.4 Hand-off Manifest
+---------------------
+
+The views below were written by run F11 into ``build/handoff/`` from the
+database that it signed off, with the SHA-256 that its ``MANIFEST`` gives.
+The GDS streams differ in their bytes from run to run, so its digest
+identifies this run's file only. The integration notes describe each view.
+
+==============================  ================  ============================================
+File                            Bytes             SHA-256, first 16 digits
+==============================  ================  ============================================
+``amphibole_acq.gds``           114,112,986       df7ed0d6b81e2df0
+``amphibole_acq.lef``           5,851,799         05439d273fec9d2f
+``amphibole_acq.v``             11,144,288        91d5ef0e660283cc
+``amphibole_acq.sdc``           91,228            a1d7b845ce679f98
+``amphibole_acq_slow.lib``      482,886           ff6acc9e7526b6de
+``amphibole_acq_fast.lib``      479,867           051338ee7ba34382
+``amphibole_acq_slow.spef``     136,129,177       69ede9bbee75feba
+``amphibole_acq_fast.spef``     136,129,177       69ede9bbee75feba
+``amphibole_acq.pins``          1,174             31043c7785ef162c
+==============================  ================  ============================================
+
+The manifest names the final DEF (SHA-256 ``d156f7614048a881…``) and the
+verdict ``SIGNOFF PASS (5 n/a, 29 pass)``, with ``ABSTRACT PASS`` and
+``MODEL PASS`` for the read-back of the abstract and of the two timing
+models, whose 52 port slacks lay within 3 ps of the block's. Its work tree
+shows one changed file, ``runs/signoff.csv``, which the run's ``--record``
+rewrote and which is committed as written. The LEF and the pin file are
+the same as those of release 1.0, since the outline and pins did not
+change.
+
+1.5 Open Items
+--------------
+
+The following stays open or is an estimate. None of it is on
+``signoff/pending``, which is empty.
+
+* Sign-off's DRC check runs the kit's deck on 162 of the die's 810 windows.
+  It left 90,310 markers in 14 rules that stock blocks break too unjudged,
+  most of them in the via arrays of the supply grid.
+* The kit has no LVS deck. LVS traces the metal and vias to the cells' pins,
+  extracts no device and takes the SRAMs as black boxes.
+* One set of RC rules serves every corner, because the kit has one, so the
+  slow and fast SPEF are the same file, and hold at FF and setup at SS rest
+  on the same wires.
+* The SRAMs have typical-only timing views, derated by 10%, and no layout in
+  the kit. Power (131.4 mW at TT on the workload) and the static drop rest
+  on the specification's macro power.
+* Mutant 100 of sign-off's draw survives. An induction proof shows that the
+  combiner's row origin equals the pending pass at every hand-over, so the
+  mutant changes no port (verification, section 3.3).
+* Hold at FF holds with +8.3 ps, at the margin where the ECO stage's hold
+  repair stops. Flat timing in a chip may read a few ps less.
+* The static drop on VSS is 2.77% against the 3% limit, at the clock buffer
+  of an L5 snapshot macro by the lane array's west edge.
+* The timing models agree with the block within 3.0 ps, the limit of the
+  read-back, at the setup of ``res_data[63]`` at FF.
+* The timing models leave out the ``shift`` mode, the asynchronous resets
+  and the crossings inside the block (integration, section 9.5).
+* The metal-only rehearsal ran sign-off's ``frozen`` and ``routing`` checks
+  only, on a change that the RTL does not hold.
+* Before the synchronized core reset acts, the capture can write one word
+  of the snapshot. A capture always writes the snapshot before a search
+  reads it, so no result depends on that word.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Amphibole-ACQ 1.0 is the dual-frequency acquisition engine for the GPS L1
 C/A and L5 pilot signals, as one flat hard block on ASAP7 at 1,473.12 MHz.
@@ -25,8 +180,8 @@ gave ``SIGNOFF PASS`` with the outline goal, passed every own check and
 wrote the hand-off views from the database that it signed off. The commits
 after 3c7c757 change documents only, and the release is tagged ``v1.0``.
 
-2. Targets and Results
-======================
+2.2 Targets and Results
+-----------------------
 
 The targets of the specification are listed below with the figures of
 layout E13 in run F10. Figures marked "own" come from the project's own
@@ -56,8 +211,8 @@ scan chains                16, full scan           15,113 flops shift without a 
                                                    mismatch
 =========================  ======================  ==================================  ======
 
-3. Hand-off Manifest
-====================
+2.3 Hand-off Manifest
+---------------------
 
 The views below were written by run F10 into ``build/handoff/`` from the
 database that it signed off, with the SHA-256 that its ``MANIFEST`` gives.
@@ -84,11 +239,11 @@ verdict ``SIGNOFF PASS (5 n/a, 29 pass)``, with ``ABSTRACT PASS`` and
 models. Its work tree shows one changed file, ``runs/signoff.csv``, which the
 run's ``--record`` rewrote and which is committed as written.
 
-4. Open Items
-=============
+2.4 Open Items
+--------------
 
-The following stays open or is an estimate. None of it is on
-``signoff/pending``, which is empty.
+The following stays open or is an estimate. None of it was on
+``signoff/pending``, which was empty.
 
 * Sign-off's DRC check runs the kit's deck on 162 of the die's 810 windows.
   It left 88,565 markers in 14 rules that stock blocks break too unjudged,
@@ -106,8 +261,8 @@ The following stays open or is an estimate. None of it is on
 * The timing models leave out the ``shift`` mode, the asynchronous resets
   and the crossings inside the block (integration, section 9.5).
 
-5. Rebuilding the Release
-=========================
+2.5 Rebuilding the Release
+--------------------------
 
 The release rebuilds from its commit with ``make signoff`` in a fresh clone,
 with the installed tools that ``tools/README.rst`` lists and ``build/``

@@ -701,7 +701,7 @@ Region                      Clusters  Grid
 ==========================  ========  =====================================
 lane array                  24        4 columns by 6 rows, the west column
                                       on the region's edge
-north-west leg              19        5 rows from the read strip to the
+north-west leg              19        4 rows from the read strip to the
                                       north edge, around the grid macros,
                                       with the capture corner in the west
                                       column and the back end by the notch

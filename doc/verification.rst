@@ -66,7 +66,10 @@ on the same snapshot, and the ``spread`` case ``setup_second.hex`` and
 ``expected_second.hex``. For every pass ``info.txt`` lists the lanes
 detected, those that entered the peak list and the place of the list that
 each was written to. The snapshot models of ``models/`` preload themselves
-from the folder that ``+snapshot`` names. Every case is written at
+from the folder that ``+snapshot`` names, 16 clock edges after time zero.
+Before the synchronized reset acts, the capture's registers can start at
+values that write one snapshot word, which in the gate-level runs from
+random starts replaced preloaded samples (run record 12). Every case is written at
 ``LANES`` = 192, and the model was also run at 64, 190, 196 and 224 against
 the RTL during its development.
 
@@ -87,12 +90,14 @@ Run               Case        Checks                                       Findi
 ``workload``      workload    setup over the ring, a start, every beat,    DR-1, DR-9,
                               the largest pass interval printed as         DR-14
                               ``FIGURE pass_cycles`` and held to 82,500
-``ring``          none        reset values, setup registers and unused
-                              bits, read-only and unknown addresses,
-                              back-to-back frames, forwarding of other
-                              stations, responses and invalid frames, a
-                              random frame stream, command 0, an abort
-                              on the idle engine
+``ring``          none        reset values with ``ID`` and ``REV`` read    DR-21
+                              after reset, setup registers and unused
+                              bits, read-only and unknown addresses, a
+                              write to ``REV`` refused with write status
+                              3 and its value kept, back-to-back frames,
+                              forwarding of other stations, responses
+                              and invalid frames, a random frame stream,
+                              command 0, an abort on the idle engine
 ``capture``       capture     capture through the sample bus with gaps
                               and unbroken stretches of ``smp_valid``,
                               samples before the arm ignored, a second
@@ -184,9 +189,10 @@ each, so the proof stands in its place.
 3.4 Results
 -----------
 
-The figures below come from the clean sign-off run F10 on the final layout
-E13 (table of runs, record 11), whose ``bench`` check ran every run on the
-RTL and whose ``gatesim`` check ran them on both netlists from four starts.
+The figures below come from the clean sign-off run F11 on the final layout
+E17 of release 1.1 (table of runs, record 12), whose ``bench`` check ran
+every run on the RTL and whose ``gatesim`` check ran them on both netlists
+from four starts.
 
 ===============================  ======================================
 Figure                           Result
@@ -194,8 +200,8 @@ Figure                           Result
 runs passed on the RTL           12 of 12
 runs passed on the netlists      24 of 24
 ``bench_pass_cycles``            82,266 (limit 82,500)
-line coverage                    100% (1,058 of 1,058)
-branch coverage                  99.1% (554 of 559)
+line coverage                    100% (1,059 of 1,059)
+branch coverage                  99.1% (555 of 560)
 mutants                          30 of 30 caught, 19 of 20 in control
 ===============================  ======================================
 
@@ -255,7 +261,18 @@ abstract           ``flow/abstract_check.py``      outline, notch, obstructions 
                                                    back against the DEF and pin order
 timing models      ``flow/model_check.py``         setup and hold of each Liberty model
                                                    at 13 ports within 3 ps of the block
+spare              ``scripts/check_spares.py``     the spare pool against the plan of
+                                                   the flow settings, spare inputs on
+                                                   the cluster's tie-low net, outputs
+                                                   open and flops on register leaves,
+                                                   every logic cell within 25 µm of a
+                                                   cluster, and ``REV`` decoded from
+                                                   its tie pairs equal to the RTL's
+                                                   revision
 =================  ==============================  =====================================
+
+The spare check is ``make spare-check``, on the DEF that ``FINAL_DEF``
+names, and ``make signoff`` runs it on the final layout.
 
 ``make worst-paths`` lists the ten worst setup and hold paths of each mode
 and corner with their class (run record 09). It is a report and fails only
@@ -286,15 +303,19 @@ router markers     the router reports of layout E8 with no     ``FLOW_CHECK FAIL
 abstract           the abstract with M5 obstructed over the    ``ABSTRACT FAIL 2 differences, first:
                    whole bounding box                          obstructions on M5 cover 79753.1 um2``
 timing models      the models of E8 written without wires      ``MODEL FAIL 50 of 52 slacks``
+spare              the DEF of the metal-only rehearsal, with   ``SPARE_CHECK FAIL 2 passed, 2 failed``,
+                   bit 1 of ``REV`` flipped so that it reads   wiring with 2 pins off plan, and
+                   1.3 against the RTL's 1.1, and a spare      ``REV`` read as 0x0103 against 0x0101
+                   buffer wired in
 =================  ==========================================  ==========================================
 
 The reset and row origin faults are also planted by sign-off's ``faults``
-check in every full run. The others were run once by hand (run records 08
-and 10).
+check in every full run. The others were run once by hand (run records 08,
+10 and 13).
 
-The results on the final layout, E13, in the clean run F10 are listed
-below. The timing checks read the parasitics that sign-off extracted in that
-run.
+The results on the final layout of release 1.1, E17, in the clean run F11
+are listed below. The timing checks read the parasitics that sign-off
+extracted in that run.
 
 =================  ===========================================  ====================================
 Check              Input                                        Result
@@ -303,22 +324,32 @@ reset              RTL                                          pass, 0 misses i
 reset              final netlist                                pass, 0 misses in 553 samples
 scan shift         final netlist, chain order of the stitch     pass, 0 mismatches in 4,951 bits
                                                                 over 16 chains of 15,113 flops
-SLVT share         final layout (83,511 cells)                  pass, 7.62%
-clock skew         final layout, SS                             pass, 38.4 ps, lane skew 22.2 ps
-clock skew         final layout, FF                             pass, 39.3 ps, lane skew 30.8 ps
-stall slack        final layout, SS                             pass, stall setup +63.7 ps and
-                                                                hold +35.9 ps, broadcast setup
-                                                                +85.1 ps and hold +32.8 ps
-stall slack        final layout, FF                             pass, stall setup +288.8 ps and
-                                                                hold +14.7 ps, broadcast setup
-                                                                +343.0 ps and hold +12.8 ps
-floorplan          placed layout of E13                         pass, 9 of 9 items, 65.6%
+SLVT share         final layout (84,227 cells)                  pass, 8.71%
+clock skew         final layout, SS                             pass, 43.4 ps, lane skew 24.7 ps
+clock skew         final layout, FF                             pass, 30.0 ps, lane skew 14.2 ps
+stall slack        final layout, SS                             pass, stall setup +104.9 ps and
+                                                                hold +32.7 ps, broadcast setup
+                                                                +93.0 ps and hold +28.9 ps
+stall slack        final layout, FF                             pass, stall setup +325.9 ps and
+                                                                hold +15.4 ps, broadcast setup
+                                                                +343.9 ps and hold +13.4 ps
+floorplan          placed layout of E17                         pass, 9 of 9 items, 65.8%
                                                                 utilization
+spare pool         final layout                                 pass, 43 clusters with 1,290 spare
+                                                                cells and 86 tie cells as planned,
+                                                                no pin off plan, farthest logic
+                                                                cell 21.1 µm, ``REV`` 0x0101 from
+                                                                its tie pairs
 row origin         RTL                                          pass, induction of depth 3
-router markers     stock and ECO routes of E13                  0 and 0
-abstract           LEF abstract of E13                          pass, 210 pins, notch clear
-timing models      Liberty models of E13, SS and FF             pass, 52 slacks within 3 ps
+router markers     stock and ECO routes of E17                  0 and 0
+abstract           LEF abstract of E17                          pass, 210 pins, notch clear
+timing models      Liberty models of E17, SS and FF             pass, 52 slacks within 3 ps, the
+                                                                largest 3.0 ps at ``res_data[63]``
 =================  ===========================================  ====================================
+
+Release 1.0 gave the same verdicts on E13 in run F10 (run record 11), with
+clock skew of 38.4 and 39.3 ps and the models within 1.0 ps. The spare
+check came with release 1.1, and E13 holds no spare cells.
 
 5. Sign-off
 ===========
@@ -335,9 +366,9 @@ off when one full run gives ``SIGNOFF PASS`` and the own checks of section 4
 pass on the same layout. Until then each miss stands in ``signoff/pending``
 with its figure and cause.
 
-The full runs are listed below. Run records 06, 07, 08 and 11 give their
-checks one by one, and ``runs/signoff.csv`` holds the figures of the last
-run.
+The full runs are listed below. Run records 06, 07, 08, 11 and 12 give
+their checks one by one, and ``runs/signoff.csv`` holds the figures of the
+last run.
 
 =====  ==========  ==========================================  ===============
 Run    Layout      Failed checks                               Verdict
@@ -351,12 +382,17 @@ F9     E13         none, in a clean ``make signoff`` at        SIGNOFF PASS
                    commit 85e2554
 F10    E13         none, in a clean ``make signoff`` at        SIGNOFF PASS
                    commit 3c7c757
+F11    E17         none, in a clean ``make signoff`` at        SIGNOFF PASS
+                   commit 6c7e470
 =====  ==========  ==========================================  ===============
 
 Run F2 was cut off by a restart of the build machine, and runs F3 to F6
 were stopped once their layouts had failed a check (record 07). Run F9 was
 the clean run before the ``spread`` run's second search, and its hand-off
-and worst path steps were stopped by hand. F10 is the block's sign-off.
+and worst path steps were stopped by hand. F10 is the sign-off of release
+1.0 and F11 that of release 1.1. Before F11, partial runs on the 1.1 trial
+layouts found the gate-level failures from random starts and the port skew
+of record 12.
 
 6. Not Run or Open
 ==================
@@ -364,15 +400,18 @@ and worst path steps were stopped by hand. F10 is the block's sign-off.
 The following is open, weak or estimated.
 
 * Sign-off's DRC check runs the kit's deck on 162 of the die's 810 windows.
-  The other windows are not checked by it. In F10 it left 88,565 markers in
+  The other windows are not checked by it. In F11 it left 90,310 markers in
   14 rules that stock blocks break too unjudged, most of them in the via
   arrays of the supply grid.
+* One set of RC rules serves every corner, because the kit has one, so the
+  slow and fast SPEF are the same file, and hold at FF and setup at SS rest
+  on the same wires.
 * Every timing figure that crosses an SRAM rests on typical-only macro views
   with a 10% derate, and power and static drop rest on the macro power that
   the specification gives, so those figures are estimates.
-* Setup at SS holds with +30.8 ps, on the combiner's arithmetic, and hold at
-  FF with +8.0 ps, where the ECO stage's hold repair stops on scan shift
-  paths between lane registers (run record 09).
+* Setup at SS holds with +25.6 ps in F11, on the combiner's arithmetic, and
+  hold at FF with +8.3 ps, where the ECO stage's hold repair stops on scan
+  shift paths in the combiner and the lanes (run records 09 and 12).
 * Mutant 100 of the sign-off draw still counts as a survivor in sign-off,
   because no input sequence brings its change to a port. The row origin
   proof (section 3.3) shows this by induction, with the ring clock domain,
@@ -386,7 +425,15 @@ The following is open, weak or estimated.
 * Some guards of the command handshake (the core's ring-reset guard, the
   station's wait for a low acknowledge, the copy of the setup only for a
   start) cannot act at these clock ratios.
-* The final layout holds 83,511 cells, 4.4% over the estimate of 80,000.
-  ``LANES`` stays at 192.
+* The final layout of release 1.0, E13, holds 83,511 cells, 4.4% over the
+  estimate of 80,000, and that of release 1.1, E17 in run F11, holds 84,227
+  with its spare cells. ``LANES`` stays at 192.
+* Before the synchronized core reset acts, about three cycles after
+  power-up, the capture can write one word of the snapshot. A capture always
+  writes the whole snapshot before a search reads it, so no result depends
+  on that word, and the gate-level runs load their preloaded snapshot after
+  it.
 * No LVS deck exists for the kit. Sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device, and the SRAMs are black boxes.
+* The metal-only rehearsal (run record 13) runs sign-off's ``frozen`` and
+  ``routing`` checks on the changed layout, not the full sign-off.
