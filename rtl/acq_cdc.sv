@@ -145,6 +145,15 @@ module acq_cdc (
                     end
                 end
                 STEP_TAKE: begin
+                    // A request that the core has taken always runs, and
+                    // this step does not look at the request again. That is
+                    // safe because the station holds a raised request for
+                    // at least one ring cycle (4.0 ns, about six core
+                    // cycles), even when a ring reset cuts it short, and the
+                    // synchronizer delays its fall as much as its rise. So
+                    // the synchronized request is still high here, and the
+                    // setup copy of a start (setup_taken) is made in this
+                    // same cycle, never left at the previous setup.
                     step      <= STEP_ISSUE;
                     cmd_valid <= cmd_code != 2'd0;
                 end

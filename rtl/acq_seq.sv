@@ -87,7 +87,8 @@ module acq_seq #(
 
     // The L1 line is longer than 2 x LANES for some sizes (LANES = 190 or
     // 196, say), so the clearing dump that fills both lines runs for
-    // whichever line needs more double shifts.
+    // whichever line needs more double shifts. Every clearing dump, an
+    // abort's included, has this one length, as the specification gives it.
     localparam int CLEAR_CYCLES = (LANES > (L1_LINE + 1) / 2) ? LANES : (L1_LINE + 1) / 2;
 
     // The grid writes the last dump word two edges after the stall falls,
@@ -274,7 +275,7 @@ module acq_seq #(
             dump_count <= 9'd0;
         end else if (abort_dump) begin
             stall      <= 1'b1;
-            dump_count <= 9'(LANES - 1);
+            dump_count <= 9'(CLEAR_CYCLES - 1);
         end else if (clear_begin) begin
             stall      <= 1'b1;
             dump_count <= 9'(CLEAR_CYCLES - 1);
