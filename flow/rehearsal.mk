@@ -11,7 +11,7 @@ REHEARSAL_DIR     := build/rehearsal
 REHEARSAL_CONFIG  := signoff/rehearsal.toml
 REHEARSAL_THREADS := 4
 
-# Minor revision bit 1 flips (REV 1.1 to 1.3), and a spare buffer goes in
+# Minor revision bit 0 flips (REV 1.2 to 1.3), and a spare buffer goes in
 # series with one load of a clk_ring net that has at least the setup and
 # hold slack given here, in ps.
 REHEARSAL_MAKE = $(FLOW_MAKE) \
@@ -21,7 +21,7 @@ REHEARSAL_MAKE = $(FLOW_MAKE) \
 	LOG_DIR=$(ROOT_DIR)/$(REHEARSAL_DIR) \
 	OBJECTS_DIR=$(ROOT_DIR)/$(REHEARSAL_DIR)/objects \
 	RUN_LOG_NAME_STEM=metal_fix \
-	METAL_FIX_REVISION_BIT=1 \
+	METAL_FIX_REVISION_BIT=0 \
 	METAL_FIX_SPARE_KINDS='buf2 buf4' \
 	METAL_FIX_CLOCK=clk_ring \
 	METAL_FIX_SETUP_SLACK=1000 \
