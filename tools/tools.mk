@@ -76,6 +76,23 @@ equivalence: equivalence-job
 
 .PHONY: equivalence-job equivalence
 
+# The netlist against an earlier commit's RTL that carries this RTL's
+# revision number, which proves that a change kept the function outside
+# REV. The earlier RTL is synthesized in its own folder for its reference.
+PREVIOUS_COMMIT ?= 6c7e470
+PREVIOUS_DIR    := build/previous
+
+equivalence-previous: $(SYNTH_NETLIST)
+	rm -rf $(PREVIOUS_DIR)
+	python3 scripts/previous_rtl.py $(PREVIOUS_COMMIT) $(PREVIOUS_DIR)/source
+	cd $(PREVIOUS_DIR)/source && gatesyn $(CURDIR)/tools/synth.tcl $(CURDIR)/$(PREVIOUS_DIR)/synth \
+	    $(CURDIR)/$(SDC_FILE) $$(cat files.txt) > $(CURDIR)/$(PREVIOUS_DIR)/synth.log 2>&1 \
+	    || (tail -n 30 $(CURDIR)/$(PREVIOUS_DIR)/synth.log; exit 1)
+	$(MAKE) equivalence SYNTH_REFERENCE=$(PREVIOUS_DIR)/synth/reference.v \
+	    EQ_DIR=$$(readlink -f build)/previous/equivalence
+
+.PHONY: equivalence-previous
+
 # ----------------------------------------------------------------------------
 # Cell count by unit
 # ----------------------------------------------------------------------------
