@@ -153,7 +153,10 @@ module acq_cdc (
                     // synchronizer delays its fall as much as its rise. So
                     // the synchronized request is still high here, and the
                     // setup copy of a start (setup_taken) is made in this
-                    // same cycle, never left at the previous setup.
+                    // cycle. It loads at the fourth or fifth core edge after
+                    // the request rose, at most 3.4 ns, so before a ring
+                    // reset can return the station's setup registers to
+                    // their reset values.
                     step      <= STEP_ISSUE;
                     cmd_valid <= cmd_code != 2'd0;
                 end
