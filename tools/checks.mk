@@ -56,6 +56,57 @@ reset-check-netlist: $(CELL_MODELS)
 	@$(call simulate,$(CHECKS_DIR)/reset_netlist,reset_check_tb,RESET_CHECK,-nospecify)
 
 # ----------------------------------------------------------------------------
+# Clearing dump length of the sequencer
+# ----------------------------------------------------------------------------
+
+# The sizes cover every residue of LANES modulo 10, which sets whether the
+# L1 line or LANES gives the length. Each size is its own elaboration, and
+# one verdict line covers them all.
+CLEAR_DUMP_DIR   := $(CHECKS_DIR)/clear_dump
+CLEAR_DUMP_LANES ?= 64 66 70 128 190 191 192 193 195 196 197 199 200 220 224
+
+clear-dump-check:
+	@failed=""; \
+	for lanes in $(CLEAR_DUMP_LANES); do \
+	    mkdir -p $(CLEAR_DUMP_DIR)/lanes_$$lanes; \
+	    printf '%s\n' rtl/acq_seq.sv tb/clear_dump_tb.sv > $(CLEAR_DUMP_DIR)/lanes_$$lanes/files.f; \
+	    ( $(call simulate,$(CLEAR_DUMP_DIR)/lanes_$$lanes,clear_dump_tb,CLEAR_DUMP_LANES,-G LANES=$$lanes) ) \
+	        || failed="$$failed $$lanes"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	    echo "CLEAR_DUMP FAIL at LANES$$failed"; \
+	    exit 1; \
+	fi; \
+	echo "CLEAR_DUMP PASS at LANES $(CLEAR_DUMP_LANES)"
+
+# ----------------------------------------------------------------------------
+# One run of the top-level bench
+# ----------------------------------------------------------------------------
+
+# BENCH_TEST picks the run of design.json with that +test=, and BENCH_ARGS,
+# where given, stands instead of its plusargs. The first clock's period is
+# added last, as sign-off does.
+BENCH_TEST    ?=
+BENCH_ARGS    ?=
+BENCH_DIR     := $(CHECKS_DIR)/bench/$(or $(BENCH_TEST),args)
+BENCH_FILES   = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_PERIOD  = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+bench-run: $(CELL_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	@args='$(BENCH_ARGS)'; \
+	if [ -z "$$args" ]; then \
+	    args=$$(python3 -c "import json; runs = [run for run in json.load(open('design.json'))['bench']['plusargs'] if '+test=$(BENCH_TEST)' in run.split()]; print(runs[0] if len(runs) == 1 else '')"); \
+	fi; \
+	if [ -z "$$args" ]; then \
+	    echo "BENCH FAIL no single run +test=$(BENCH_TEST) in design.json, and no BENCH_ARGS"; \
+	    exit 1; \
+	fi; \
+	echo "plusargs $$args +period_ns=$(BENCH_PERIOD)"; \
+	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(CLOCK_GATE) $(TIE_CELLS) > $(BENCH_DIR)/files.f; \
+	$(call simulate,$(BENCH_DIR),amphibole_acq_tb,BENCH,$$args +period_ns=$(BENCH_PERIOD))
+
+# ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 
@@ -67,4 +118,4 @@ scan-shift: $(CELL_MODELS)
 	    > $(CHECKS_DIR)/scan_shift/files.f
 	@$(call simulate,$(CHECKS_DIR)/scan_shift,scan_shift_tb,SCAN_SHIFT,-nospecify)
 
-.PHONY: reset-check-rtl reset-check-netlist scan-shift
+.PHONY: reset-check-rtl reset-check-netlist scan-shift clear-dump-check bench-run
