@@ -20,8 +20,6 @@ module amphibole_acq_tb;
     localparam logic [7:0] REG_STATUS  = 8'h06;
     localparam logic [7:0] REG_REV     = 8'h07;
 
-    localparam logic [31:0] ID_VALUE      = 32'h4143_5131;
-    localparam logic [31:0] REV_VALUE     = 32'h0000_0101;
     localparam logic [31:0] CODE_RESET    = 32'h007F_FFFF;
     localparam logic [31:0] WINDOW_RESET  = 32'h0001_0000;
     localparam logic [31:0] DOPPLER_RESET = 32'h0000_0A16;
@@ -80,6 +78,13 @@ module amphibole_acq_tb;
     localparam int CLEAR_CYCLES = LANES;
 
     localparam real RING_PERIOD_NS = 4.0;
+
+    // Reset bounds seen at the ports. res_valid is low from the fourth
+    // clk_core edge with rst_core_n low. The core's reset flag rises on that
+    // same edge, and a frame taken on the third clk_ring edge after it finds
+    // the station refusing commands and reading state 4.
+    localparam int RESULT_RESET_EDGES = 4;
+    localparam int FLAG_RING_EDGES    = 3;
 
     // ========================================================================
     // Clocks, resets and ports
@@ -174,6 +179,25 @@ module amphibole_acq_tb;
 
     always @(posedge clk_ring)
         ring_cycle <= ring_cycle + 1;
+
+    // ========================================================================
+    // Identity registers
+    // ========================================================================
+
+    // ID and REV change from release to release, so each run gives the values
+    // it expects (+id=HEX +rev=HEX). A test that reads them fails when they
+    // are missing, and never falls back to a value of its own.
+    logic [31:0] id_value;
+    logic [31:0] rev_value;
+    bit          id_given;
+    bit          rev_given;
+
+    task automatic need_identity(input string what);
+        if (!id_given)
+            fail({what, ": no +id=HEX plusarg, so the expected ID is unknown"});
+        if (!rev_given)
+            fail({what, ": no +rev=HEX plusarg, so the expected REV is unknown"});
+    endtask
 
     // ========================================================================
     // Pseudo-random source
@@ -647,8 +671,10 @@ module amphibole_acq_tb;
         if (ring_run_edges > 6)
             ring_ready_once <= 1'b1;
 
-    // A reset takes effect within three edges (synchronizer and registered
-    // reset), so outputs are judged from the fifth edge with the port low.
+    // An output falls on the fourth edge with the port low: two synchronizer
+    // flops, the registered reset and the output register. A property at
+    // edge n samples the count of edge n - 1, so a count of 4 or more judges
+    // the output from the fourth edge on, which is the exact bound.
     a_no_result_in_core_reset: assert property (
         @(posedge clk_core) core_reset_edges >= 4 |-> res_valid === 1'b0)
         else $error("res_valid high during a core reset");
@@ -689,6 +715,60 @@ module amphibole_acq_tb;
         |-> ring_out_frame[47:46] == $past(ring_in_frame[47:46]) + 2'd2
             && ring_out_frame[45:32] == $past(ring_in_frame[45:32]))
         else $error("response does not keep station and register");
+
+    // ========================================================================
+    // Core reset edges
+    // ========================================================================
+
+    // The core raises its reset flag toward the ring on the fourth clk_core
+    // edge with rst_core_n low, and the station's effects are counted in
+    // clk_ring edges from there. A ring edge at the same instant as that core
+    // edge does not count, because the flag is not yet there.
+    bit      core_flag_raised;
+    realtime core_flag_time;
+    realtime core_next_time;
+    realtime flag_first_ring_time;
+    realtime ring_rise_time;
+    int      flag_ring_edges;
+
+    always @(posedge clk_core) begin
+        if (rst_core_n) begin
+            core_flag_raised = 1'b0;
+        end else if (core_reset_edges == 3) begin
+            core_flag_raised = 1'b1;
+            core_flag_time   = $realtime;
+        end else if (core_reset_edges == 4) begin
+            core_next_time = $realtime;
+        end
+    end
+
+    always @(posedge clk_ring) begin
+        ring_rise_time = $realtime;
+        if (!core_flag_raised) begin
+            flag_ring_edges = 0;
+        end else if ($realtime > core_flag_time) begin
+            flag_ring_edges++;
+            if (flag_ring_edges == 1)
+                flag_first_ring_time = $realtime;
+        end
+    end
+
+    // A flag one core cycle late shows at the ports only where a ring edge
+    // falls between the fourth and fifth core edges. This returns on the
+    // clk_core falling edge after which that holds, clear of either edge.
+    task automatic wait_tight_core_phase();
+        realtime fourth;
+        realtime ring_rise;
+        forever begin
+            @(negedge clk_core);
+            fourth    = $realtime + 3.5 * core_period_ns;
+            ring_rise = ring_rise_time;
+            while (ring_rise <= fourth)
+                ring_rise += RING_PERIOD_NS;
+            if (ring_rise - fourth > 0.2 * core_period_ns && ring_rise - fourth < 0.8 * core_period_ns)
+                break;
+        end
+    endtask
 
     // ========================================================================
     // Test: workload
@@ -756,13 +836,13 @@ module amphibole_acq_tb;
             return frame;
         if (kind == KIND_READ) begin
             case (address)
-                REG_ID:      value = ID_VALUE;
+                REG_ID:      value = id_value;
                 REG_CODE:    value = model_code;
                 REG_WINDOW:  value = model_window;
                 REG_DOPPLER: value = model_doppler;
                 REG_DETECT:  value = model_detect;
                 REG_STATUS:  value = 32'h0;
-                REG_REV:     value = REV_VALUE;
+                REG_REV:     value = rev_value;
                 default:     value = 32'h0;
             endcase
             return {KIND_READ_RESPONSE, frame[45:32], value};
@@ -818,15 +898,16 @@ module amphibole_acq_tb;
 
         // Reset values
         what = "reset values";
+        need_identity(what);
         wait_ring(16);
-        expect_read(REG_ID,      ID_VALUE,      what);
+        expect_read(REG_ID,      id_value,      what);
         expect_read(REG_CODE,    CODE_RESET,    what);
         expect_read(REG_WINDOW,  WINDOW_RESET,  what);
         expect_read(REG_DOPPLER, DOPPLER_RESET, what);
         expect_read(REG_DETECT,  DETECT_RESET,  what);
         expect_read(REG_COMMAND, 32'h0,         what);
         expect_read(REG_STATUS,  32'h0,         what);
-        expect_read(REG_REV,     REV_VALUE,     what);
+        expect_read(REG_REV,     rev_value,     what);
 
         // Setup registers and their unused bits
         what = "setup registers";
@@ -848,11 +929,11 @@ module amphibole_acq_tb;
         // Read-only and unknown addresses
         what = "read-only registers";
         expect_write(REG_ID, 32'h1234_5678, WRITE_NO_SUCH, what);
-        expect_read(REG_ID, ID_VALUE, what);
+        expect_read(REG_ID, id_value, what);
         expect_write(REG_STATUS, 32'hFFFF_FFFF, WRITE_NO_SUCH, what);
         expect_read(REG_STATUS, 32'h0, what);
         expect_write(REG_REV, 32'hFFFF_FEFE, WRITE_NO_SUCH, what);
-        expect_read(REG_REV, REV_VALUE, what);
+        expect_read(REG_REV, rev_value, what);
         what = "unknown addresses";
         for (int address = 8; address < 256; address += (address < 16) ? 1 : 37) begin
             expect_write(8'(address), 32'hFFFF_FFFF, WRITE_NO_SUCH, what);
@@ -1071,16 +1152,75 @@ module amphibole_acq_tb;
               $sformatf("sweep of %s: %0d ended and %0d accepted, the window was not crossed", name, ended, accepted));
     endtask
 
+    // STATUS reads, or one command write, follow in every ring cycle from the
+    // fall of rst_core_n. Each frame is judged by the number of the clk_ring
+    // edge that took it, counted from the core's flag edge, and frames before
+    // the bound are not judged.
+    task automatic flag_bound(input bit with_command, input string what);
+        logic [31:0] status;
+        logic [1:0]  write_status;
+        int          edge_number;
+        int          frames;
+        bit          judged;
+
+        wait_not_busy(status, {what, ", before"});
+        check(state_of(status) == STATE_IDLE && outcome_of(status) != OUTCOME_CORE_RESET,
+              $sformatf("%s: STATUS %08h before the reset", what, status));
+
+        wait_tight_core_phase();
+        rst_core_n = 1'b0;
+        judged = 1'b0;
+        frames = 0;
+        while (!judged && frames < 20) begin
+            frames++;
+            if (with_command && flag_ring_edges == FLAG_RING_EDGES - 1) begin
+                ring_write(REG_COMMAND, {30'd0, COMMAND_ABORT}, write_status);
+                check(flag_ring_edges == FLAG_RING_EDGES,
+                      $sformatf("%s: command taken on ring edge %0d", what, flag_ring_edges));
+                check(write_status == WRITE_REFUSED,
+                      $sformatf("%s: command on ring edge %0d after the flag has write status %0d, expected 2",
+                                what, FLAG_RING_EDGES, write_status));
+                read_status(status);
+                check(state_of(status) == STATE_CORE_RESET && outcome_of(status) == OUTCOME_CORE_RESET,
+                      $sformatf("%s: STATUS %08h after the refused command", what, status));
+                judged = 1'b1;
+            end else begin
+                read_status(status);
+                edge_number = flag_ring_edges;
+                if (edge_number >= FLAG_RING_EDGES) begin
+                    check(state_of(status) == STATE_CORE_RESET,
+                          $sformatf("%s: STATUS %08h read on ring edge %0d after the flag, expected state 4",
+                                    what, status, edge_number));
+                    judged = edge_number >= FLAG_RING_EDGES + 2;
+                end
+            end
+        end
+        check(judged, $sformatf("%s: %0d frames and the flag's ring edges not counted", what, frames));
+        check(flag_first_ring_time > core_flag_time && flag_first_ring_time < core_next_time,
+              $sformatf("%s: no ring edge between the fourth and fifth core edges of the reset", what));
+
+        repeat (20) @(posedge clk_core);
+        #(core_period_ns / 3.0);
+        rst_core_n = 1'b1;
+        wait_state(STATE_IDLE, 60, status, {what, ", after"});
+    endtask
+
     task automatic test_core_reset();
         logic [31:0] status;
         logic [1:0]  write_status;
         bit          seen_reset;
         int          refusals;
+        int          low_edge;
         string       what;
 
         load_case(1'b0);
         ready_mode = READY_HIGH;
         write_setup("setup");
+
+        // Exact bound of the core-reset flag at the station
+        flag_bound(1'b0, "core reset flag, STATUS reads");
+        expect_command(COMMAND_ABORT, OUTCOME_ACCEPTED, STATE_IDLE, "core reset flag");
+        flag_bound(1'b1, "core reset flag, command write");
 
         // Reset in the middle of a pass
         what = "core reset mid-pass";
@@ -1151,7 +1291,21 @@ module amphibole_acq_tb;
         check_beats(0, 5, what);
         check(res_valid === 1'b1, $sformatf("%s: res_valid low with three beats left", what));
         what = "core reset while results are sent";
-        pulse_core_reset(20);
+        @(negedge clk_core);
+        check(res_valid === 1'b1, $sformatf("%s: res_valid low before the reset", what));
+        rst_core_n = 1'b0;
+        low_edge = 0;
+        for (int edge_number = 1; edge_number <= RESULT_RESET_EDGES + 2 && low_edge == 0; edge_number++) begin
+            @(negedge clk_core);
+            if (res_valid !== 1'b1)
+                low_edge = edge_number;
+        end
+        check(low_edge != 0 && low_edge <= RESULT_RESET_EDGES,
+              $sformatf("%s: res_valid still high after clk_core edge %0d of the reset (low from edge %0d)",
+                        what, RESULT_RESET_EDGES, low_edge));
+        repeat (16) @(posedge clk_core);
+        #(core_period_ns / 3.0);
+        rst_core_n = 1'b1;
         ready_limit = 1 << 30;
         ready_mode  = READY_HIGH;
         wait_core(200);
@@ -1215,6 +1369,74 @@ module amphibole_acq_tb;
         expect_read(REG_DETECT,  model_detect,  what);
     endtask
 
+    // The station launches its next handshake on the third ring edge after
+    // an answer arrives, because the acknowledge falls and comes back within
+    // that time. A start written right after the first STATUS read that is no
+    // longer busy waits for that launch and raises its request on the fourth
+    // edge. The ring reset port falls as the start is driven, so the
+    // registered reset rises on that same edge and holds the request for one
+    // ring cycle, the shortest that still starts a command. The frame on the
+    // fifth edge is the first one dropped.
+    task automatic start_against_ring_reset(input string what);
+        logic [31:0] status;
+        logic [31:0] other_bin;
+        logic [47:0] frame;
+        logic        out_valid;
+        logic [47:0] out_frame;
+        int          reads;
+
+        // The previous start searches the next bin and is aborted
+        other_bin = setup_words[2];
+        if ($signed(other_bin[12:8]) < 5'sd10)
+            other_bin = {19'd0, other_bin[12:8] + 5'd1, 3'd0, other_bin[12:8] + 5'd1};
+        else
+            other_bin = {19'd0, other_bin[4:0] - 5'd1, 3'd0, other_bin[4:0] - 5'd1};
+        write_setup(what);
+        expect_write(REG_DOPPLER, other_bin, WRITE_DONE, what);
+        start_search({what, ", previous start"});
+        abort_run({what, ", previous start"});
+
+        // New setup, then an abort on the idle engine, polled to its answer
+        write_setup(what);
+        expect_write(REG_COMMAND, {30'd0, COMMAND_ABORT}, WRITE_DONE, what);
+        reads = 0;
+        do begin
+            read_status(status);
+            reads++;
+        end while (state_of(status) == STATE_BUSY && reads < 100);
+        check(state_of(status) == STATE_IDLE, $sformatf("%s: STATUS %08h after the abort", what, status));
+
+        // Start and ring reset
+        rst_ring_n = 1'b0;
+        ring_transfer(1'b1, make_frame(KIND_WRITE, STATION, REG_COMMAND, {30'd0, COMMAND_START}),
+                      out_valid, out_frame);
+        check(out_valid === 1'b1 && out_frame === {KIND_WRITE_RESPONSE, STATION, REG_COMMAND, 32'd0},
+              $sformatf("%s: start not taken (valid %b, frame %012h)", what, out_valid, out_frame));
+        frame = make_frame(KIND_READ, STATION, REG_STATUS, 32'h0);
+        for (int i = 0; i < 3; i++) begin
+            ring_transfer(1'b1, frame, out_valid, out_frame);
+            check(out_valid === (i < 2),
+                  $sformatf("%s: frame %0d after the start has valid %b", what, i + 1, out_valid));
+        end
+        repeat (2) @(posedge clk_ring);
+        #(RING_PERIOD_NS / 3.0);
+        rst_ring_n = 1'b1;
+        model_reset();
+
+        // The start runs on its own setup, one pass with the case's results
+        wait_ring(4);
+        wait_not_busy(status, what);
+        check(state_of(status) == STATE_SEARCHING && outcome_of(status) == OUTCOME_NONE,
+              $sformatf("%s: STATUS %08h, the start does not run", what, status));
+        wait_search_done(case_passes(), status, what);
+        wait_beats(BEATS, 20000, what);
+        if (beats.size() > 0 && beats[0][63] && beats[0][60:56] == other_bin[4:0])
+            fail($sformatf("%s: first beat %016h is in bin %0d, so the start ran on the previous setup",
+                           what, beats[0], $signed(other_bin[4:0])));
+        check_beats(0, BEATS, what);
+        wait_state(STATE_IDLE, 40, status, what);
+    endtask
+
     task automatic test_ring_reset();
         logic [31:0] status;
         string       what;
@@ -1245,6 +1467,9 @@ module amphibole_acq_tb;
         @(negedge clk_ring);
         wait_state(STATE_IDLE, 40, status, what);
         check(status[8] === 1'b1, $sformatf("%s: snapshot flag clear after the capture", what));
+
+        // Reset as early as it can come after a start's request
+        start_against_ring_reset("ring reset against a start");
 
         // Reset in the middle of a search
         what = "ring reset mid-search";
@@ -1627,6 +1852,10 @@ module amphibole_acq_tb;
         model_reset();
         foreach (setup_words[i])
             setup_words[i] = 'x;
+        id_value  = 'x;
+        rev_value = 'x;
+        id_given  = $value$plusargs("id=%h", id_value);
+        rev_given = $value$plusargs("rev=%h", rev_value);
 
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
@@ -1650,7 +1879,7 @@ module amphibole_acq_tb;
         case (test_name)
             "ring":         {fixed_us, searches} = {64'd100, 64'd0};
             "capture":      {fixed_us, searches} = {64'd120, 64'd1};
-            "ring_reset":   {fixed_us, searches} = {64'd100, 64'd1};
+            "ring_reset":   {fixed_us, searches} = {64'd100, 64'd2};
             "core_reset":   {fixed_us, searches} = {64'd160, 64'd1};
             "abort":        {fixed_us, searches} = {64'd60,  64'd3};
             "backpressure": {fixed_us, searches} = {64'd40,  64'd2};
