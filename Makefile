@@ -63,7 +63,7 @@ define run_steps
 		$(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; \
 		status=$$?; \
 		seconds=$$(( $$(date +%s) - start )); \
-		grep -hE '^(SIGNOFF|FLOW_CHECK|RESET_CHECK|SCAN_SHIFT|SPARE_CHECK|HANDOFF|EQUIVALENCE|VT_SHARE|CLOCK_SKEW|STALL_SLACK|WORST_PATHS|ROW_ORIGIN|ABSTRACT|MODEL)|Verdict|^[0-9]+ passed|FAIL' $(1)/$$step.log | tail -n 8; \
+		grep -hE '^(SIGNOFF|FLOW_CHECK|RESET_CHECK|CLEAR_DUMP|BENCH|SCAN_SHIFT|SPARE_CHECK|HANDOFF|EQUIVALENCE|VT_SHARE|CLOCK_SKEW|STALL_SLACK|WORST_PATHS|ROW_ORIGIN|ABSTRACT|MODEL)|Verdict|^[0-9]+ passed|FAIL' $(1)/$$step.log | tail -n 8; \
 		if [ $$status -eq 0 ]; then \
 			echo "STEP $$step PASS $$seconds s" | tee -a $(1)/steps.txt; \
 		else \
@@ -87,8 +87,8 @@ CI_DIR         := build/ci
 CI_FLOW_STAGES ?= flow-place flow-cts flow-route flow-finish flow-eco
 CI_DATABASE    ?= $(ECO_RESULTS)/6_final.odb
 CI_PLACED      ?= $(FLOW_RESULTS)/3_6_place_repair_timing
-CI_STEPS       := ci-model ci-reset ci-function ci-synth ci-flow ci-early ci-floorplan \
-                  ci-flow-check ci-equivalence
+CI_STEPS       := ci-model ci-reset ci-clear-dump ci-function ci-synth ci-flow ci-early \
+                  ci-floorplan ci-flow-check ci-equivalence
 
 ci:
 	$(call run_steps,$(CI_DIR),$(CI_STEPS),1)
@@ -101,6 +101,9 @@ ci-model:
 
 ci-reset:
 	$(MAKE) reset-check-rtl
+
+ci-clear-dump:
+	$(MAKE) clear-dump-check
 
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/signoff_function
@@ -173,8 +176,8 @@ ci-equivalence:
 SIGNOFF_DIR         := build/signoff_full
 SIGNOFF_FLOW_TARGET ?= flow
 SIGNOFF_ECO_TARGET  ?= $(if $(shell grep -s '^flow-eco:' flow/flow.mk),flow-eco)
-SIGNOFF_CHECKS      := vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist scan-shift \
-                       flow-check spare-check row-origin-proof worst-paths
+SIGNOFF_CHECKS      := vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist clear-dump-check \
+                       scan-shift flow-check spare-check row-origin-proof worst-paths
 SIGNOFF_SETTINGS    := FINAL_DEF=$(ECO_RESULTS)/6_final.def \
                        RESET_NETLIST=build/signoff/$(TOP)/layout/final.v
 

@@ -149,6 +149,54 @@ patch   = "tests/faults/handoff_busy_back_end.patch"
 command = "make row-origin-proof"
 says    = "ROW_ORIGIN FAIL"
 
+# The revision register and the runs' expected revision must agree, and a
+# run that reads REV must say which one it expects.
+[[fault]]
+name    = "rev_reads_1_1"
+patch   = "tests/faults/rev_reads_1_1.patch"
+command = "make bench-run BENCH_TEST=ring"
+says    = "read of 0x07 gives 00000101, expected 00000102"
+
+[[fault]]
+name    = "rev_expects_1_1"
+patch   = "tests/faults/rev_expects_1_1.patch"
+command = "make bench-run BENCH_TEST=ring"
+says    = "read of 0x07 gives 00000102, expected 00000101"
+
+[[fault]]
+name    = "rev_not_given"
+patch   = "tests/faults/rev_not_given.patch"
+command = "make bench-run BENCH_TEST=ring"
+says    = "no +rev=HEX plusarg"
+
+# One more register stage on the core reset's way to res_valid or to the
+# reset flag toward the ring.
+[[fault]]
+name    = "core_reset_result_late"
+patch   = "tests/faults/core_reset_result_late.patch"
+command = "make bench-run BENCH_TEST=core_reset"
+says    = "res_valid still high after clk_core edge 4 of the reset"
+
+[[fault]]
+name    = "core_reset_flag_late"
+patch   = "tests/faults/core_reset_flag_late.patch"
+command = "make bench-run BENCH_TEST=core_reset"
+says    = "after the flag, expected state 4"
+
+# A start whose setup is copied after the sequencer has read it.
+[[fault]]
+name    = "start_setup_late"
+patch   = "tests/faults/start_setup_late.patch"
+command = "make bench-run BENCH_TEST=ring_reset"
+says    = "so the start ran on the previous setup"
+
+# The abort's clearing dump of release 1.1, short where the L1 line is longer.
+[[fault]]
+name    = "clear_dump_abort_lanes"
+patch   = "tests/faults/clear_dump_abort_lanes.patch"
+command = "make clear-dump-check"
+says    = "CLEAR_DUMP FAIL"
+
 # Every LVT cell of the synthesized netlist is renamed to its SLVT twin.
 [[fault]]
 name    = "slvt_netlist"
