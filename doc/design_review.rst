@@ -319,3 +319,82 @@ the RTL and the floorplan after the freeze. It is listed below.
      - ``ring`` run (reads ``REV`` and has a write to it refused), the
        spare check on the final layout, and the metal-only rehearsal of run
        record 13
+
+6. Reading of Release 1.1
+=========================
+
+Release 1.2 starts a new base layout, so its revision must read differently
+from release 1.1 (DR-22). A reading of the 1.1 RTL and the reference model
+against the interface document found no functional fault at the ports. It
+found the four points DR-23 to DR-26, each listed below with its case and
+its resolution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Resolution
+     - Covered by
+   * - DR-22
+     - A new base layout that still read ``REV`` 1.1 could not be told
+       from release 1.1 parts. The bench held the expected ``ID`` and
+       ``REV`` as constants, so every new revision changed the bench file.
+     - medium
+     - ``REV`` reads 0x00000102. Bits 0 and 1 are wired to the other cell
+       of their tie pair, which is the only RTL change after the freeze for
+       this point (specification, section 6.7). The bench takes the
+       expected ``ID`` and ``REV`` from plusargs of each run in the design
+       description.
+     - ``ring`` run, which fails on an RTL copy that reads 1.1 and on a
+       configuration that expects 1.1; the spare check's revision item on
+       the 1.2 layout; ``make equivalence-previous`` against the 1.1 RTL
+       outside ``REV``
+   * - DR-23
+     - The interface gave three cycles for ``res_valid`` to fall after
+       ``rst_core_n`` falls, and "at once" for the core's reset flag
+       toward the ring. The path is two synchronizer flops, the registered
+       reset and the output register, so ``res_valid`` falls after the
+       fourth ``clk_core`` edge. The bench judged it only from the fifth
+       edge, so one more register stage on the path would have passed.
+     - low
+     - The interface (sections 1, 3 and 8.1) and the integration notes give
+       the exact bounds, and the ``core_reset`` run checks exactly them.
+     - ``core_reset`` run, which fails on RTL copies with one more stage
+       before ``res_valid`` and before the reset flag
+   * - DR-24
+     - The specification gives every clearing dump, an abort's included,
+       max(``LANES``, half the L1 line rounded up) cycles. The sequencer
+       loaded ``LANES`` − 1 on an abort, so the abort's dump was 1 to 5
+       cycles short for ``LANES`` ending in 0, 6, 7, 8 or 9 (1 at 190, 5 at
+       196). ``LANES`` 192 was not affected.
+     - low
+     - The RTL changed. An abort now loads the same length as a search
+       start, so the sequencer has one clearing length, as the
+       specification gives it. At ``LANES`` 192 the synthesized netlist is
+       the same file as before the change.
+     - unit check ``make clear-dump-check`` over ``LANES`` 64 to 224, which
+       fails on the 1.1 sequencer
+   * - DR-25
+     - Interface section 8.2 said both that a raised request has been
+       taken by the core and runs, and that a request cut short by a ring
+       reset does not start a command. The take step raises ``cmd_valid``
+       without looking at the synchronized request again, which is safe
+       only because the request stays high long enough.
+     - medium
+     - One rule in interface section 8.2, with its reason, and a comment at
+       the take step: a raised request always runs, on the setup written
+       before it, because the station holds it for at least one
+       ``clk_ring`` cycle and the core copies the setup within 3.4 ns.
+     - ``ring_reset`` run with a start cut short by a ring reset, which
+       fails on an RTL copy that copies the setup one step later
+   * - DR-26
+     - While ``state`` reads 4, ``snapshot`` and ``passes`` keep the values
+       of the last snapshot from before the core reset. Neither document
+       said so.
+     - low
+     - Interface section 5.3 and the integration notes tell software to
+       ignore them while ``state`` reads 4.
+     - documents only

@@ -197,9 +197,12 @@ output         loaded by 4 fF
 =========
 
 Each domain has an active-low reset that is asynchronous at the port. It is
-synchronized by two flops in its own domain and then acts as a synchronous
-reset, so it takes effect within three cycles of its clock after the port
-falls and ends within three cycles after the port rises. A reset may be
+synchronized by two flops in its own domain and registered once more, and
+then acts as a synchronous reset. It acts on the fourth edge of its clock
+with the port low, and the registers run normally again from the fourth edge
+with the port high. ``res_valid`` falls on that fourth ``clk_core`` edge,
+and the ring station reports the core as in reset from the third
+``clk_ring`` edge after it. A reset may be
 asserted at any time, for as long as needed, and both clocks must run
 during it. Each domain can be reset alone, with the results below. Section
 8 of the interface document gives the full behaviour.
@@ -249,7 +252,14 @@ drives the bit's net into the read multiplexer. The cells of bit N are
 In this release bits 0 and 8 are driven by the tie-high cell and the other
 14 bits by the tie-low cell. Both cells of every pair and their nets are
 dont_touch. A metal-only change sets a new revision by moving these nets
-(section 10.2).
+(section 10.2). Revision 1.2 of the RTL, which is in progress in this
+repository and not released, reads 0x00000102, with bits 1 and 8 driven by
+the tie-high cell.
+
+While ``state`` in ``STATUS`` reads 4, the core is in reset and the
+``snapshot`` and ``passes`` fields still hold the values from before the
+reset. Software must ignore them until ``state`` reads neither 4 nor 7
+(interface, section 5.3). ``outcome`` stays valid.
 
 7. Scan
 =======
@@ -512,11 +522,11 @@ each net keeps one driver. A fix that uses a spare flop needs no new clock
 wire, since the flop is already on the register tree.
 
 ``make rehearsal`` (``flow/rehearsal.mk``) runs steps 1 to 5 on a copy of
-the final database. It flips bit 1 of ``REV``, which then reads 1.3, and
-puts a spare buffer in series with one load of a ``clk_ring`` net, then
-runs sign-off's ``frozen`` and ``routing`` checks with
-``signoff/rehearsal.toml``. It does not run step 6. Run record 13 gives its
-result.
+the final database. It flips one minor bit of ``REV`` so that it reads 1.3
+(bit 1 on release 1.1, bit 0 on revision 1.2), puts a spare buffer in series
+with one load of a ``clk_ring`` net, and then runs sign-off's ``frozen`` and
+``routing`` checks with ``signoff/rehearsal.toml``. It does not run step 6.
+Run record 13 gives its result on release 1.1.
 
 11. Estimates and Limits
 ========================

@@ -43,9 +43,10 @@ Port                          Dir    Width  Clock       Function
 ============================  =====  =====  ==========  =========================================
 
 Both resets are asynchronous at the port. Each is synchronized by two
-flip-flops in its own domain and then acts as a synchronous reset, so a reset
-takes effect within three cycles of its clock after the port falls and ends
-within three cycles after the port rises. The clocks must run during reset.
+flip-flops in its own domain and registered once more, and then acts as a
+synchronous reset. A reset therefore acts on the fourth edge of its clock
+with the port low, and the registers run normally again from the fourth
+edge with the port high. The clocks must run during reset.
 
 In the RTL, ``scan_out`` is tied low and ``scan_in`` is unread. The chains are
 stitched in the layout. Chain 15 holds the ``clk_ring`` registers and chains
@@ -107,8 +108,9 @@ An empty entry has every bit zero. Entries are sent in descending order of
 energy. Entries of equal energy are sent in the order in which they were
 detected (specification, section 3.8).
 
-A core reset drops ``res_valid`` within three cycles and discards the rest of
-the list, together with the beats held in the output slice. An abort does the
+A core reset drops ``res_valid`` on the fourth ``clk_core`` edge with
+``rst_core_n`` low, and discards the rest of the list, together with the
+beats held in the output slice. An abort does the
 same (section 6.3).
 
 4. Register Ring
@@ -173,7 +175,7 @@ Address  Register          Type  Reset       Fields
 0x04     ``DETECT``        RW    0x0000400A  3:0 rounding shift, 15:8 CFAR multiplier K
 0x05     ``COMMAND``       W     0           1:0 command: 1 capture arm, 2 search start, 3 abort
 0x06     ``STATUS``        R     0x00000007  see below
-0x07     ``REV``           R     0x00000101  15:8 major revision, 7:0 minor revision
+0x07     ``REV``           R     0x00000102  15:8 major revision, 7:0 minor revision
 =======  ================  ====  ==========  ==============================================
 
 Unused bits of a setup register read as zero and ignore writes. A read of
@@ -181,8 +183,8 @@ Unused bits of a setup register read as zero and ignore writes. A read of
 does nothing. A write to ``ID``, ``STATUS`` or ``REV``, or to an address
 above 0x07, has write status 3 and changes nothing.
 
-``REV`` gives the design revision as major.minor, which reads as 1.1 in this
-release. Bits 31:16 read as zero.
+``REV`` gives the design revision as major.minor, which reads as 1.2 in this
+revision of the design. Bits 31:16 read as zero.
 
 ``STATUS`` has the following fields.
 
@@ -267,6 +269,12 @@ following exceptions, in order of priority:
 3. After a ring reset, and after the core-reset flag has cleared, ``state``
    reads 7 until the next snapshot arrives, a few ring cycles later.
 
+While ``state`` reads 4, ``snapshot`` and ``passes`` keep the values of the
+last snapshot from before the core reset, and software must ignore them.
+They are renewed by the first snapshot after the flag has cleared, while
+``state`` reads 7. ``outcome`` stays valid, because the station keeps it
+itself.
+
 ``outcome`` is the station's own record. It is updated when a command is
 refused by the station, when the core's outcome arrives, and when a command
 ends by reset. When two of these fall in one ring cycle, a refusal by the
@@ -348,7 +356,12 @@ CFAR, peak list and ``snapshot``, drops ``res_valid`` and ignores
 ``smp_valid``. It clears no accumulator, so the first search after it starts
 with its own clearing dump (specification, section 4.4).
 
-The core raises its reset flag toward the ring at once. After the core reset
+The core raises its reset flag toward the ring on the fourth ``clk_core``
+edge with ``rst_core_n`` low, the edge on which ``res_valid`` falls. The
+station sees the flag from the third ``clk_ring`` edge after that core edge.
+A frame taken on that ring edge or later reads ``state`` 4, and a command in
+it is refused, so at most four ``clk_core`` and three ``clk_ring`` cycles pass
+between the port's fall and the station's answer. After the core reset
 ends, the flag stays set for at least 31 core cycles, and then until the
 station's synchronized copy of the flag has come back to the core and the
 core sees the synchronized request low. So the station always sees the flag,
@@ -370,14 +383,24 @@ reset.
 
 A ring reset returns the setup registers and ``outcome`` to their reset
 values, drops a command that is still waiting in the station, and holds
-``ring_out_valid`` low for its duration. A command whose request is already
-raised has been taken by the core and runs, and the station forgets it. Frames that arrive during it are dropped. A capture or search in
-progress continues, and the result stream is not affected.
+``ring_out_valid`` low for its duration. Frames that arrive during it are
+dropped. A capture or search in progress continues, and the result stream
+is not affected.
 
-The station raises its reset flag toward the core at once. The core ignores
-requests while the synchronized flag is set, and lowers its acknowledge when
-the request falls, so a request that was cut short by the ring reset does not
-start a command.
+A command whose request the station has raised before the ring reset is
+taken by the core and runs with the setup written before it, and the
+station forgets it. This holds however early the reset comes, because the
+station keeps a raised request high for at least one ``clk_ring`` cycle
+(4.0 ns, about six ``clk_core`` cycles). The core takes the request in the
+first cycle in which it sees it through its synchronizer and copies the
+setup of a start in the next cycle. The copy loads at the fourth or fifth
+``clk_core`` edge after the request rose, at most 3.4 ns, so before the reset
+can return the setup registers to their reset values. From then on the core does not look at the request
+until it raises the acknowledge. The station raises its reset flag toward
+the core in the same cycle as it lowers the request, and that flag passes an
+equal synchronizer, so the core sees the request for at least four cycles
+before the flag. The flag only keeps the core from taking a new request,
+and the core lowers its acknowledge when the request falls.
 
 8.3 Access After a Reset
 ------------------------

@@ -315,8 +315,11 @@ The accumulators have no reset. At every search start, and as the last step
 of every abort of a capture or a search, the sequencer runs one clearing
 dump with grid writes off. The stall is high for ``LANES`` cycles, or for
 half the L1 code line rounded up where that is longer (``LANES`` ending in
-0, 6, 7, 8 or 9), so that the clearing dump also fills the whole L1 line.
-``state`` reads searching during the clearing dump of an abort.
+0, 6, 7, 8 or 9), so that the clearing dump at a search start also fills the
+whole L1 line. An abort's clearing dump has the same length, although its
+window-shift bit is low and the code lines stay where they are, so that the
+sequencer has one clearing length for every size. ``state`` reads searching
+during the clearing dump of an abort.
 
 At a search start the clearing dump also fills both code lines. The
 generators are first stepped to the phase that is 2 × LANES samples before

@@ -90,8 +90,9 @@ Run               Case        Checks                                       Findi
 ``workload``      workload    setup over the ring, a start, every beat,    DR-1, DR-9,
                               the largest pass interval printed as         DR-14
                               ``FIGURE pass_cycles`` and held to 82,500
-``ring``          none        reset values with ``ID`` and ``REV`` read    DR-21
-                              after reset, setup registers and unused
+``ring``          none        reset values with ``ID`` and ``REV`` read    DR-21,
+                              after reset against the run's ``+id`` and    DR-22
+                              ``+rev``, setup registers and unused
                               bits, read-only and unknown addresses, a
                               write to ``REV`` refused with write status
                               3 and its value kept, back-to-back frames,
@@ -102,16 +103,22 @@ Run               Case        Checks                                       Findi
                               and unbroken stretches of ``smp_valid``,
                               samples before the arm ignored, a second
                               arm restarting the capture, then a search
-``core_reset``    edges       a core reset alone mid-pass and while the    DR-2, DR-10
-                              list is sent, state 4 and outcome 6 during
-                              it, a command in the first cycle after it,
-                              the reset swept across a command's
-                              handshake, no command run twice, then a
-                              full search
-``ring_reset``    capture     a ring reset alone mid-capture, mid-search   DR-2
+``core_reset``    edges       a core reset alone mid-pass and while the    DR-2, DR-10,
+                              list is sent, ``res_valid`` low from the     DR-23
+                              fourth ``clk_core`` edge of the reset,
+                              state 4 and outcome 6 from the third
+                              ``clk_ring`` edge after the core's flag and
+                              not on the second, a command in the first
+                              cycle after it, the reset swept across a
+                              command's handshake, no command run twice,
+                              then a full search
+``ring_reset``    capture     a ring reset alone mid-capture, mid-search   DR-2, DR-25
                               and while idle, frames in every ring cycle
                               across it, the first frame after it, the
-                              search and its beats unaffected
+                              search and its beats unaffected, and a
+                              start whose request the reset cuts to one
+                              ring cycle, which must run on its own
+                              setup and send its eight beats
 ``abort``         edges       abort during the code stepping, mid-pass     DR-4, DR-11,
                               and in the 1 ms dump, then a clean search    DR-14
                               bit for bit
@@ -148,7 +155,7 @@ assertions.
 ===============================  ====================================================
 Assertion                        Rule
 ===============================  ====================================================
-``a_no_result_in_core_reset``    no ``res_valid`` from the fifth edge of a core reset
+``a_no_result_in_core_reset``    no ``res_valid`` from the fourth edge of a core reset
 ``a_result_held``                ``res_data`` held while valid and not ready
 ``a_result_known``               ``res_valid`` and a valid beat are never unknown
 ``a_ring_quiet_in_reset``        ``ring_out_valid`` low during a ring reset
@@ -186,7 +193,18 @@ the interlock assertion. A sequential equivalence check of the mutated RTL
 against the RTL from reset gave no answer in two attempts of about 20 minutes
 each, so the proof stands in its place.
 
-3.4 Results
+3.4 Clearing Dump
+-----------------
+
+The top-level runs use ``LANES`` 192 only. ``tb/clear_dump_tb.sv`` drives
+the sequencer alone at a ``LANES`` set at elaboration, starts a search,
+aborts a capture and a search, and counts the cycles of each clearing dump
+against max(``LANES``, half the L1 line rounded up), computed in the bench
+from the specification, section 4.4. ``make clear-dump-check`` runs it at
+64, 66, 70, 128, 190, 191, 192, 193, 195, 196, 197, 199, 200, 220 and 224,
+which covers every residue of ``LANES`` modulo 10 (DR-24).
+
+3.5 Results
 -----------
 
 The figures below come from the clean sign-off run F11 on the final layout
@@ -253,6 +271,9 @@ floorplan          ``scripts/check_floorplan.py``  utilization, keep-outs, pin e
                                                    macro orientation, chains and routing
                                                    layers of the placed design
 row origin         ``tb/row_origin.sby``           the induction proof of section 3.3
+clearing dump      ``tb/clear_dump_tb.sv``         every clearing dump of the sequencer
+                                                   as long as the specification gives,
+                                                   at 15 sizes (section 3.4)
 router markers     ``scripts/ci_flow_check.py``    no marker of the stock or the ECO
                                                    route that ``signoff/pending`` does
                                                    not list
@@ -281,37 +302,59 @@ where a session gives no result.
 Each check was run once on a bad input. The bad inputs in ``tests/faults``
 and the failing lines are listed below.
 
-=================  ==========================================  ==========================================
-Check              Bad input                                   Verdict
-=================  ==========================================  ==========================================
-reset              ``reset_res_valid.patch`` (reset of the     ``RESET_CHECK FAIL 65 misses in 553
-                   result slice's valid register removed)      samples``
-scan shift         own 16-chain test netlist with two flops    ``SCAN_SHIFT FAIL 133 mismatches in
-                   of chain 7 skipped                          4232 bits over 16 chains``
-SLVT share         ``slvt_heavy.def``                          ``VT_SHARE FAIL slvt 40.00% of 10 cells``
-clock skew         ``skew_lane_clock.tcl`` (four buffers       ``CLOCK_SKEW FAIL SS skew 83.9 ps``
-                   before one accumulator's clock pin)
-stall slack        the same layout                             ``STALL_SLACK FAIL FF ... broadcast
-                                                               hold -3.6 ps``
-floorplan          placed layout with the 128x64 macro         exit 1
-                   turned to S
-row origin         ``handoff_busy_back_end.patch`` (the        ``ROW_ORIGIN FAIL no proof``, the
-                   hand-off's wait for an idle back end        induction step fails on the interlock
-                   removed)                                    assertion
-router markers     the router reports of layout E8 with no     ``FLOW_CHECK FAIL 4 failed ...
-                   pending row                                 router violations 664``
-abstract           the abstract with M5 obstructed over the    ``ABSTRACT FAIL 2 differences, first:
-                   whole bounding box                          obstructions on M5 cover 79753.1 um2``
-timing models      the models of E8 written without wires      ``MODEL FAIL 50 of 52 slacks``
-spare              the DEF of the metal-only rehearsal, with   ``SPARE_CHECK FAIL 2 passed, 2 failed``,
-                   bit 1 of ``REV`` flipped so that it reads   wiring with 2 pins off plan, and
-                   1.3 against the RTL's 1.1, and a spare      ``REV`` read as 0x0103 against 0x0101
-                   buffer wired in
-=================  ==========================================  ==========================================
+====================  ==========================================  ==========================================
+Check                 Bad input                                   Verdict
+====================  ==========================================  ==========================================
+reset                 ``reset_res_valid.patch`` (reset of the     ``RESET_CHECK FAIL 65 misses in 553
+                      result slice's valid register removed)      samples``
+scan shift            own 16-chain test netlist with two flops    ``SCAN_SHIFT FAIL 133 mismatches in
+                      of chain 7 skipped                          4232 bits over 16 chains``
+SLVT share            ``slvt_heavy.def``                          ``VT_SHARE FAIL slvt 40.00% of 10 cells``
+clock skew            ``skew_lane_clock.tcl`` (four buffers       ``CLOCK_SKEW FAIL SS skew 83.9 ps``
+                      before one accumulator's clock pin)
+stall slack           the same layout                             ``STALL_SLACK FAIL FF ... broadcast
+                                                                  hold -3.6 ps``
+floorplan             placed layout with the 128x64 macro         exit 1
+                      turned to S
+row origin            ``handoff_busy_back_end.patch`` (the        ``ROW_ORIGIN FAIL no proof``, the
+                      hand-off's wait for an idle back end        induction step fails on the interlock
+                      removed)                                    assertion
+clearing dump         ``clear_dump_abort_lanes.patch`` (the       ``CLEAR_DUMP FAIL at LANES 66 70 128
+                      sequencer of release 1.1)                   190 196 197 199 200 220``
+``ring`` run          ``rev_reads_1_1.patch`` (``REV`` 1.1 in     ``read of 0x07 gives 00000101,
+                      the RTL)                                    expected 00000102``
+``ring`` run          ``rev_expects_1_1.patch`` (the run          ``read of 0x07 gives 00000102,
+                      expects 1.1)                                expected 00000101``
+``ring`` run          ``rev_not_given.patch`` (no ``+rev``)       ``no +rev=HEX plusarg, so the
+                                                                  expected REV is unknown``
+``core_reset`` run    ``core_reset_result_late.patch`` (the       ``res_valid still high after clk_core
+                      back end's reset registered twice)          edge 4 of the reset (low from edge 5)``
+``core_reset`` run    ``core_reset_flag_late.patch`` (the         ``STATUS 00000000 read on ring edge 3
+                      core's flag set one edge late)              after the flag, expected state 4``
+``ring_reset`` run    ``start_setup_late.patch`` (the setup       ``first beat 84002d3c009b40c5 is in bin
+                      of a start copied one step later)           4, so the start ran on the previous
+                                                                  setup``
+router markers        the router reports of layout E8 with no     ``FLOW_CHECK FAIL 4 failed ...
+                      pending row                                 router violations 664``
+abstract              the abstract with M5 obstructed over the    ``ABSTRACT FAIL 2 differences, first:
+                      whole bounding box                          obstructions on M5 cover 79753.1 um2``
+timing models         the models of E8 written without wires      ``MODEL FAIL 50 of 52 slacks``
+spare                 the DEF of the metal-only rehearsal, with   ``SPARE_CHECK FAIL 2 passed, 2 failed``,
+                      bit 1 of ``REV`` flipped so that it reads   wiring with 2 pins off plan, and
+                      1.3 against the RTL's 1.1, and a spare      ``REV`` read as 0x0103 against 0x0101
+                      buffer wired in
+====================  ==========================================  ==========================================
 
-The reset and row origin faults are also planted by sign-off's ``faults``
-check in every full run. The others were run once by hand (run records 08,
-10 and 13).
+The reset, row origin, clearing dump and bench-run faults are also planted
+by sign-off's ``faults`` check in every full run, each with one run of the
+bench or the check (``make bench-run`` runs one line of the design
+description). The ``start_setup_late`` fault breaks every start, not only
+one cut short by a ring reset, because the copy cannot move later without
+also coming after the sequencer's read of the setup. No fault was found
+that fails only under a one-cycle request, so the ``ring_reset`` case is
+shown to catch a start on the previous setup, but not that it is the only
+run to do so. The other faults were run once by hand (run records 08, 10
+and 13).
 
 The results on the final layout of release 1.1, E17, in the clean run F11
 are listed below. The timing checks read the parasitics that sign-off
