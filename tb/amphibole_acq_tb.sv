@@ -1205,8 +1205,63 @@ module amphibole_acq_tb;
         wait_state(STATE_IDLE, 60, status, {what, ", after"});
     endtask
 
+    // STATUS is read in every ring cycle from the fall of rst_core_n. Until
+    // the flag has cleared, snapshot and passes keep the values read before
+    // the reset, and the first snapshot after it shows the cleared core.
+    task automatic status_across_core_reset(input logic [31:0] held, input string what);
+        logic [31:0] status;
+        int          reset_reads;
+        int          busy_reads;
+        int          frames;
+        bit          renewed;
+
+        reset_reads = 0;
+        busy_reads  = 0;
+        renewed     = 1'b0;
+        for (frames = 0; frames < 200 && !renewed; frames++) begin
+            read_status(status);
+            case (state_of(status))
+                STATE_CORE_RESET: begin
+                    check(busy_reads == 0,
+                          $sformatf("%s: STATUS %08h reads state 4 again after the flag had cleared", what, status));
+                    reset_reads++;
+                end
+                STATE_BUSY: begin
+                    check(reset_reads > 0,
+                          $sformatf("%s: STATUS %08h reads state 7 before state 4", what, status));
+                    busy_reads++;
+                end
+                default: begin
+                    renewed = reset_reads > 0;
+                end
+            endcase
+            check(outcome_of(status) == outcome_of(held),
+                  $sformatf("%s: STATUS %08h in state %0d gives outcome %0d, expected %0d from before the reset",
+                            what, status, state_of(status), outcome_of(status), outcome_of(held)));
+
+            // Held values up to the flag
+            if (busy_reads == 0 && !renewed)
+                check(status[8] === held[8] && passes_of(status) == passes_of(held),
+                      $sformatf({"%s: STATUS %08h in state %0d gives snapshot %0d and passes %0d,",
+                                 " expected snapshot %0d and passes %0d from before the reset"},
+                                what, status, state_of(status), status[8], passes_of(status),
+                                held[8], passes_of(held)));
+
+            // First snapshot after the flag
+            if (renewed)
+                check(state_of(status) == STATE_IDLE && status[8] === 1'b0 && passes_of(status) == 0,
+                      $sformatf("%s: STATUS %08h after the flag, expected state 0, snapshot 0 and passes 0",
+                                what, status));
+        end
+        $display("%s: %0d STATUS reads in state 4 and %0d in state 7", what, reset_reads, busy_reads);
+        check(reset_reads > 0, $sformatf("%s: state 4 never read", what));
+        check(busy_reads > 0, $sformatf("%s: state 7 never read after the flag cleared", what));
+        check(renewed, $sformatf("%s: no snapshot after the flag in %0d frames", what, frames));
+    endtask
+
     task automatic test_core_reset();
         logic [31:0] status;
+        logic [31:0] held;
         logic [1:0]  write_status;
         bit          seen_reset;
         int          refusals;
@@ -1291,23 +1346,32 @@ module amphibole_acq_tb;
         check_beats(0, 5, what);
         check(res_valid === 1'b1, $sformatf("%s: res_valid low with three beats left", what));
         what = "core reset while results are sent";
+        read_status(held);
+        check(state_of(held) == STATE_WAITING && passes_of(held) == case_passes() && passes_of(held) != 0,
+              $sformatf("%s: STATUS %08h before the reset, expected state 3 and passes %0d",
+                        what, held, case_passes()));
         @(negedge clk_core);
         check(res_valid === 1'b1, $sformatf("%s: res_valid low before the reset", what));
         rst_core_n = 1'b0;
-        low_edge = 0;
-        for (int edge_number = 1; edge_number <= RESULT_RESET_EDGES + 2 && low_edge == 0; edge_number++) begin
-            @(negedge clk_core);
-            if (res_valid !== 1'b1)
-                low_edge = edge_number;
-        end
-        check(low_edge != 0 && low_edge <= RESULT_RESET_EDGES,
-              $sformatf("%s: res_valid still high after clk_core edge %0d of the reset (low from edge %0d)",
-                        what, RESULT_RESET_EDGES, low_edge));
-        repeat (16) @(posedge clk_core);
-        #(core_period_ns / 3.0);
-        rst_core_n = 1'b1;
-        ready_limit = 1 << 30;
-        ready_mode  = READY_HIGH;
+        fork
+            begin
+                low_edge = 0;
+                for (int edge_number = 1; edge_number <= RESULT_RESET_EDGES + 2 && low_edge == 0; edge_number++) begin
+                    @(negedge clk_core);
+                    if (res_valid !== 1'b1)
+                        low_edge = edge_number;
+                end
+                check(low_edge != 0 && low_edge <= RESULT_RESET_EDGES,
+                      $sformatf("%s: res_valid still high after clk_core edge %0d of the reset (low from edge %0d)",
+                                what, RESULT_RESET_EDGES, low_edge));
+                repeat (16) @(posedge clk_core);
+                #(core_period_ns / 3.0);
+                rst_core_n = 1'b1;
+                ready_limit = 1 << 30;
+                ready_mode  = READY_HIGH;
+            end
+            status_across_core_reset(held, what);
+        join
         wait_core(200);
         wait_state(STATE_IDLE, 60, status, what);
         check_no_beats(what);
