@@ -190,6 +190,14 @@ patch   = "tests/faults/start_setup_late.patch"
 command = "make bench-run BENCH_TEST=ring_reset"
 says    = "so the start ran on the previous setup"
 
+# The station clears its held snapshot and passes during a core reset, where
+# STATUS keeps them until the first snapshot after the flag.
+[[fault]]
+name    = "status_cleared_in_reset"
+patch   = "tests/faults/status_cleared_in_reset.patch"
+command = "make bench-run BENCH_TEST=core_reset"
+says    = "in state 4 gives snapshot 0 and passes 0, expected snapshot 0 and passes 1"
+
 # The abort's clearing dump of release 1.1, short where the L1 line is longer.
 [[fault]]
 name    = "clear_dump_abort_lanes"
