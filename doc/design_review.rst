@@ -397,4 +397,5 @@ its resolution.
      - low
      - Interface section 5.3 and the integration notes tell software to
        ignore them while ``state`` reads 4.
-     - documents only
+     - ``core_reset`` run, which reads ``STATUS`` in every ring cycle of a
+       core reset and fails on a station that clears them in reset

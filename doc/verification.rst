@@ -104,8 +104,11 @@ Run               Case        Checks                                       Findi
                               samples before the arm ignored, a second
                               arm restarting the capture, then a search
 ``core_reset``    edges       a core reset alone mid-pass and while the    DR-2, DR-10,
-                              list is sent, ``res_valid`` low from the     DR-23
+                              list is sent, ``res_valid`` low from the     DR-23, DR-26
                               fourth ``clk_core`` edge of the reset,
+                              ``STATUS`` in every ring cycle of that
+                              reset with ``snapshot``, ``passes`` and
+                              ``outcome`` held while ``state`` reads 4,
                               state 4 and outcome 6 from the third
                               ``clk_ring`` edge after the core's flag and
                               not on the second, a command in the first
@@ -331,6 +334,10 @@ clearing dump         ``clear_dump_abort_lanes.patch`` (the       ``CLEAR_DUMP F
                       back end's reset registered twice)          edge 4 of the reset (low from edge 5)``
 ``core_reset`` run    ``core_reset_flag_late.patch`` (the         ``STATUS 00000000 read on ring edge 3
                       core's flag set one edge late)              after the flag, expected state 4``
+``core_reset`` run    ``status_cleared_in_reset.patch`` (the      ``STATUS 00000014 in state 4 gives
+                      station clears ``snapshot`` and             snapshot 0 and passes 0, expected
+                      ``passes`` in a core reset)                 snapshot 0 and passes 1 from before
+                                                                  the reset``
 ``ring_reset`` run    ``start_setup_late.patch`` (the setup       ``first beat 84002d3c009b40c5 is in bin
                       of a start copied one step later)           4, so the start ran on the previous
                                                                   setup``
@@ -353,7 +360,10 @@ one cut short by a ring reset, because the copy cannot move later without
 also coming after the sequencer's read of the setup. No fault was found
 that fails only under a one-cycle request, so the ``ring_reset`` case is
 shown to catch a start on the previous setup, but not that it is the only
-run to do so. The other faults were run once by hand (run records 08, 10
+run to do so. The ``core_reset`` run's ``STATUS`` check rests on ``passes``
+alone, 1 before the reset, because the run makes no capture and
+``snapshot`` is 0 throughout, so a station that cleared only ``snapshot``
+would pass it. The other faults were run once by hand (run records 08, 10
 and 13).
 
 The results on the final layout of release 1.1, E17, in the clean run F11
