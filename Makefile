@@ -21,6 +21,8 @@ include scripts/checks.mk
 -include flow/flow.mk
 include flow/rehearsal.mk
 include flow/handoff.mk
+include scripts/power.mk
+include scripts/power_layout.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -202,6 +204,17 @@ signoff-run:
 
 $(addprefix signoff-,$(SIGNOFF_CHECKS)):
 	$(MAKE) $(SIGNOFF_SETTINGS) $(patsubst signoff-%,%,$@)
+
+# ----------------------------------------------------------------------------
+# Power and drop study
+# ----------------------------------------------------------------------------
+
+# Tables of where the power and the static drop go, on the layout of a build
+# folder with a full sign-off run (STUDY_BUILD, by default this one), and of
+# the drop against a second build where COMPARE_BUILD names it.
+power-study: power-classes power-gating power-tree power-flavors power-drop
+
+.PHONY: power-study
 
 # ----------------------------------------------------------------------------
 # Clean
