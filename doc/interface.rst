@@ -109,9 +109,8 @@ energy. Entries of equal energy are sent in the order in which they were
 detected (specification, section 3.8).
 
 A core reset drops ``res_valid`` on the fourth ``clk_core`` edge with
-``rst_core_n`` low, and discards the rest of the list, together with the
-beats held in the output slice. An abort does the
-same (section 6.3).
+``rst_core_n`` low, and discards the rest of the list, together with the beats
+held in the output slice. An abort does the same (section 6.3).
 
 4. Register Ring
 ================
@@ -387,20 +386,20 @@ values, drops a command that is still waiting in the station, and holds
 dropped. A capture or search in progress continues, and the result stream
 is not affected.
 
-A command whose request the station has raised before the ring reset is
-taken by the core and runs with the setup written before it, and the
-station forgets it. This holds however early the reset comes, because the
-station keeps a raised request high for at least one ``clk_ring`` cycle
-(4.0 ns, about six ``clk_core`` cycles). The core takes the request in the
-first cycle in which it sees it through its synchronizer and copies the
-setup of a start in the next cycle. The copy loads at the fourth or fifth
-``clk_core`` edge after the request rose, at most 3.4 ns, so before the reset
-can return the setup registers to their reset values. From then on the core does not look at the request
-until it raises the acknowledge. The station raises its reset flag toward
-the core in the same cycle as it lowers the request, and that flag passes an
-equal synchronizer, so the core sees the request for at least four cycles
-before the flag. The flag only keeps the core from taking a new request,
-and the core lowers its acknowledge when the request falls.
+A command whose request the station has raised before the ring reset is taken
+by the core and runs with the setup written before it, and the station forgets
+it. This holds however early the reset comes, because the station keeps a
+raised request high for at least one ``clk_ring`` cycle (4.0 ns, about six
+``clk_core`` cycles). The core takes the request in the first cycle in which
+it sees it through its synchronizer and copies the setup of a start in the
+next cycle. The copy loads at the fourth or fifth ``clk_core`` edge after the
+request rose, at most 3.4 ns, so before the reset can return the setup
+registers to their reset values. From then on the core does not look at the
+request until it raises the acknowledge. The station raises its reset flag
+toward the core in the same cycle as it lowers the request, and that flag
+passes an equal synchronizer, so the core sees the request for at least four
+cycles before the flag. The flag only keeps the core from taking a new
+request, and the core lowers its acknowledge when the request falls.
 
 8.3 Access After a Reset
 ------------------------
