@@ -8,10 +8,34 @@
 Amphibole-ACQ: Release Notes
 ==================================
 
-1. Release 1.1
+1. Revision 1.2, in Progress
+============================
+
+Release 1.1 (tag ``v1.1``, run F11 at commit 6c7e470) stays the released
+design. Revision 1.2 will recover power and margin of the static drop on a
+new base layout. Its first part is in this repository and is listed below.
+It is not signed off as a release, and no layout recipe has changed for it.
+
+====================================  =====================================================
+Change                                State
+====================================  =====================================================
+``REV`` reads 0x00000102 (design      in the RTL; the netlist is equivalent to the 1.1 RTL
+review DR-22)                         outside ``REV``, and the bench takes the expected
+                                      ``ID`` and ``REV`` from each run's plusargs
+exact reset bounds in the interface   documents and the ``core_reset`` run (DR-23)
+abort's clearing dump as long as a    in the RTL; no change at ``LANES`` 192 (DR-24)
+start's
+one rule for a request cut short by   documents, a comment and the ``ring_reset`` run
+a ring reset                          (DR-25)
+``STATUS`` fields in a core reset     documents and the ``core_reset`` run (DR-26)
+power and drop of layout E17          measured, with a plan of measures (run record 15)
+layout of the 1.2 RTL, E18            built with the 1.1 recipe by run F13 (run record 14)
+====================================  =====================================================
+
+2. Release 1.1
 ==============
 
-1.1 Release
+2.1 Release
 -----------
 
 Amphibole-ACQ 1.1 is release 1.0 with a revision register and a pool of
@@ -29,7 +53,7 @@ hand-off views from the database that it signed off. The commits after
 tagged ``v1.1``. Release 1.0 stays buildable from its commit 3c7c757 (tag
 ``v1.0``).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The review of release 1.0 found that a logic fix after the base masks
@@ -60,7 +84,7 @@ rerouted, no router marker, and sign-off's ``frozen`` and ``routing``
 checks passed (run M1, run record 13). The rehearsal
 is not a release.
 
-1.3 Targets and Results
+2.3 Targets and Results
 -----------------------
 
 The targets of the specification are listed below with the figures of
@@ -95,7 +119,7 @@ scan chains                16, full scan           15,113 flops shift without a 
                                                    mismatch, spare flops in no chain
 =========================  ======================  ==================================  ======
 
-1.4 Hand-off Manifest
+2.4 Hand-off Manifest
 ---------------------
 
 The views below were written by run F11 into ``build/handoff/`` from the
@@ -126,7 +150,7 @@ rewrote and which is committed as written. The LEF and the pin file are
 the same as those of release 1.0, since the outline and pins did not
 change.
 
-1.5 Open Items
+2.5 Open Items
 --------------
 
 The following stays open or is an estimate. None of it is on
@@ -160,10 +184,27 @@ The following stays open or is an estimate. None of it is on
   of the snapshot. A capture always writes the snapshot before a search
   reads it, so no result depends on that word.
 
-2. Release 1.0
+A reading of the 1.1 RTL against the interface document after the release
+found the points below (design review section 6). None changes a result at
+the ports of the released block, and the documents of this repository now
+state them.
+
+* ``res_valid`` falls on the fourth ``clk_core`` edge of a core reset, not
+  within three cycles, and the station reports the core as in reset from
+  the third ``clk_ring`` edge after that (DR-23).
+* At a ``LANES`` ending in 0, 6, 7, 8 or 9, an abort's clearing dump in the
+  1.1 RTL is 1 to 5 cycles shorter than the specification gives. The
+  released block has ``LANES`` 192 and is not affected (DR-24).
+* A command whose request a ring reset cuts short always runs, on the setup
+  written before it. The interface document of release 1.1 said both that
+  it runs and that it does not (DR-25).
+* While ``state`` reads 4, ``snapshot`` and ``passes`` hold their values
+  from before the core reset and are to be ignored (DR-26).
+
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Amphibole-ACQ 1.0 is the dual-frequency acquisition engine for the GPS L1
@@ -180,7 +221,7 @@ gave ``SIGNOFF PASS`` with the outline goal, passed every own check and
 wrote the hand-off views from the database that it signed off. The commits
 after 3c7c757 change documents only, and the release is tagged ``v1.0``.
 
-2.2 Targets and Results
+3.2 Targets and Results
 -----------------------
 
 The targets of the specification are listed below with the figures of
@@ -211,7 +252,7 @@ scan chains                16, full scan           15,113 flops shift without a 
                                                    mismatch
 =========================  ======================  ==================================  ======
 
-2.3 Hand-off Manifest
+3.3 Hand-off Manifest
 ---------------------
 
 The views below were written by run F10 into ``build/handoff/`` from the
@@ -239,7 +280,7 @@ verdict ``SIGNOFF PASS (5 n/a, 29 pass)``, with ``ABSTRACT PASS`` and
 models. Its work tree shows one changed file, ``runs/signoff.csv``, which the
 run's ``--record`` rewrote and which is committed as written.
 
-2.4 Open Items
+3.4 Open Items
 --------------
 
 The following stays open or is an estimate. None of it was on
@@ -261,7 +302,7 @@ The following stays open or is an estimate. None of it was on
 * The timing models leave out the ``shift`` mode, the asynchronous resets
   and the crossings inside the block (integration, section 9.5).
 
-2.5 Rebuilding the Release
+3.5 Rebuilding the Release
 --------------------------
 
 The release rebuilds from its commit with ``make signoff`` in a fresh clone,

@@ -232,6 +232,11 @@ arm of the sequencer's command decode, because the handshake raises
 are the combiner waiting for a grid read grant or for the row buffer, and a
 window step that wraps below cell 0.
 
+On the revision 1.2 RTL and its layout E18, run F13 (run record 14) gave
+the same figures: 12 of 12 runs on the RTL, 24 of 24 on the netlists,
+82,266 cycles, the same coverage, and mutants 30 of 30 and 19 of 20 with
+mutant 100 again the survivor.
+
 Two runs were strengthened after run F7 for the mutants that it left. Mutant
 28 starts the tuning of the frequency words two cycles late, and fails the
 ``tuning`` run with ``BENCH FAIL tuning: tuned search: first beat 17 cycles

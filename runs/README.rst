@@ -66,6 +66,8 @@ E14  23:20     S6, 1,118 spares     ECO, moves      +21.2 (2)   0 (2)         +7
 E15  23:40     S6, 1,290 spares     ECO, moves      −49.5 (4)   not kept      −26.0 (4)  2,093     0        not kept    not kept  none     12
 E16  00:07     E15 before its ECO   ECO, no moves   +20.7 (2)   0 (2)         +8.4 (2)   2,093     0        not kept    not kept  1c61817  12
 E17  00:49     S6, tree bound 25    ECO, no moves   +25.6 (2)   0 (2)         +8.3 (2)   2,071     0        see F11     see F11   34bcf59  12, 13
+S7   04:13     revision 1.2         synthesis       not kept    not kept      not run    not run   not run  41,567      75,122    08d79d6  14
+E18  04:27     S7, recipe of E17    ECO, no moves   +32.9 (2)   0 (2)         +8.2 (2)   not kept  0        see F13     see F13   43a72c3  14
 ===  ========  ===================  ==============  ==========  ============  =========  ========  =======  ==========  ========  =======  ======
 
 (1) The last line of the timing repair, not the report after it.
@@ -75,7 +77,7 @@ fast corners in both modes (T1 on R1, T2 and the full run F1 on R2, and a
 partial run on E1, record 06; F6 on E6 and the full run F7 on E8, record 07;
 F8 on E9, T3 on E10, T4 on E11 and T5 on E13, records 08 and 09; the clean
 runs F9 and F10 on E13, record 11; T6 on E14, T7 on E16, T8 and the clean
-run F11 on E17, record 12).
+run F11 on E17, record 12; the clean run F13 on E18, record 14).
 
 (3) All 332 lie between the pins on the notch edges and the notch (record 05).
 
@@ -99,6 +101,14 @@ E14, E16 and E17 were checked by partial sign-off runs (T6, T7 and T8), and
 E17 is the layout that the clean ``make signoff`` run F11 rebuilt at commit
 6c7e470, with the same final DEF (record 12). The rehearsal run M1 changed a
 copy of E17 in metal only (record 13).
+
+E18 is the layout of the revision 1.2 RTL with the recipe of E17. The clean
+``make signoff`` run F13 at commit bd454f8 rebuilt it with the same final
+DEF and failed sign-off's clock check on port skew, and the own clock skew
+and spare checks (record 14). The clean run F12 at commit 3c7c757 rebuilt
+E13 of release 1.0, with every figure of that release's ``signoff.csv``
+the same, for the drop comparison of the power study runs W1 to W3 on E17
+(record 15).
 
 Placement runs from P6 on use the outline of S4 (record 03). Clock tree
 slacks use wires estimated from placement, and global route slacks the
@@ -140,4 +150,8 @@ Record                  Subject
                         trial layouts, the random-start gate runs and the
                         clean run F11
 13_metal_fix_rehearsal  a metal-only change on a copy of the 1.1 database
+14_revision_1_2         revision 1.2 of the RTL, its equivalence outside
+                        ``REV`` and its first layout E18 (run F13)
+15_power_and_drop       where the power and the static drop of E17 go, and
+                        the plan of measures for the 1.2 base layout
 ======================  =====================================================
