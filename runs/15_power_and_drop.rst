@@ -37,10 +37,14 @@ W2   ``power-tree``, ``power-flavors``,     F11 (E17)                    12 min
      ``power-drop``
 W3   ``power-drop`` with ``COMPARE_BUILD``  F11 (E17) against F12 (E13)  62 s
 W4   ``power-drop``                         F13 (E18)                    28 s
+W5   ``power-study``                        F11 (E17)                    16 min 7 s
 F12  ``make signoff`` in a fresh clone      commit 3c7c757, release 1.0  71 min
 ===  =====================================  ===========================  ==========
 
-F12 rebuilt release 1.0's layout E13 for the comparison. It gave ``SIGNOFF
+W1 and W2 were run from these scripts before they were committed. A second
+``make power-study`` on F11's build from commit 398c23c, run W5, wrote the
+same tables, apart from the seconds of the timer's trial, in 16 minutes 7
+seconds. F12 rebuilt release 1.0's layout E13 for the comparison. It gave ``SIGNOFF
 PASS`` with 29 checks, and each of the 14 figures of release 1.0's
 ``runs/signoff.csv`` came out the same, among them 131.201 mW, a setup slack
 of +30.849 ps and a hold slack of +8.032 ps. So E13 was rebuilt exactly.

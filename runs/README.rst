@@ -107,8 +107,8 @@ E18 is the layout of the revision 1.2 RTL with the recipe of E17. The clean
 DEF and failed sign-off's clock check on port skew, and the own clock skew
 and spare checks (record 14). The clean run F12 at commit 3c7c757 rebuilt
 E13 of release 1.0, with every figure of that release's ``signoff.csv``
-the same, for the drop comparison of the power study runs W1 to W3 on E17
-(record 15).
+the same, for the drop comparison of the power study runs W1 to W5 on E17
+and E18 (record 15).
 
 Placement runs from P6 on use the outline of S4 (record 03). Clock tree
 slacks use wires estimated from placement, and global route slacks the
