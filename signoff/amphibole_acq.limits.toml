@@ -104,3 +104,13 @@ max    = 82500
 figure = "die_area_um2"
 min    = 79753.0
 max    = 79753.2
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power of release 1.2 on the workload at TT, sign-off's power_mw with the
+# fixed macro power above included (131.373 mW in release 1.1).
+[[goal]]
+figure = "power_mw"
+max    = 75.0
