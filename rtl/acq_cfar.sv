@@ -155,6 +155,8 @@ module acq_cfar #(
 
         acq_sram_256x32 u_sram (
             .clk        (clk),
+            .clock_hold (rst),
+            .scan_en    (scan_en),
             .enable     (hit_write || hit_read),
             .write      (hit_write),
             .address    (address),

@@ -70,6 +70,8 @@ module acq_grid_l1 #(
 
     acq_sram_128x64 u_sram (
         .clk        (clk),
+        .clock_hold (rst),
+        .scan_en    (scan_en),
         .enable     (enable),
         .write      (write_valid),
         .address    (address),

@@ -100,6 +100,8 @@ module acq_grid_l5 #(
 
         acq_sram_256x64 u_sram (
             .clk        (clk),
+            .clock_hold (rst),
+            .scan_en    (scan_en),
             .enable     (enable),
             .write      (hit_write),
             .address    (address),

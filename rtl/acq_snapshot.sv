@@ -6,6 +6,7 @@
 module acq_snapshot (
     input  logic           clk,
     input  logic           rst,
+    input  logic           scan_en,
     input  logic           write_enable,
     input  logic [10:0]    write_address,
     input  logic [255:0]   write_data,
@@ -35,6 +36,8 @@ module acq_snapshot (
 
         acq_sram_256x256 u_sram (
             .clk        (clk),
+            .clock_hold (rst),
+            .scan_en    (scan_en),
             .enable     (bank_enable[bank]),
             .write      (write_enable),
             .address    (address[7:0]),

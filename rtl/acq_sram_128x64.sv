@@ -1,10 +1,12 @@
 // ============================================================================
 // acq_sram_128x64.sv
-// Single-port 128x64 SRAM wrapper
+// Single-port 128x64 SRAM wrapper with its own clock gate
 // ============================================================================
 
 module acq_sram_128x64 (
     input  logic          clk,
+    input  logic          clock_hold,
+    input  logic          scan_en,
     input  logic          enable,
     input  logic          write,
     input  logic [6:0]    address,
@@ -12,8 +14,22 @@ module acq_sram_128x64 (
     output logic [63:0]   read_data
 );
 
+    // The macro's clock runs only in the cycles of an access, while
+    // clock_hold is high (the reset, in which the snapshot models count their
+    // preload edges) and through scan shift. The gate samples the same enable
+    // as the macro's ce_in, at the same edge, so each access sees the edge it
+    // had without the gate.
+    logic macro_clk;
+
+    acq_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable || clock_hold),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram7_128x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),

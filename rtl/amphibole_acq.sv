@@ -109,6 +109,7 @@ module amphibole_acq #(
     acq_snapshot u_snap_l1 (
         .clk           (clk_core),
         .rst           (rst_front),
+        .scan_en       (scan_en),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data_l1),
@@ -121,6 +122,7 @@ module amphibole_acq #(
     acq_snapshot u_snap_l5 (
         .clk           (clk_core),
         .rst           (rst_front),
+        .scan_en       (scan_en),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data_l5),
