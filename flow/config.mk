@@ -119,8 +119,10 @@ export SPARE_MIX             = flop:SDFHx1_ASAP7_75t_L:3 \
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# One tree of BUFx12-class cells a clock. The macro clock pins are hung on
-# register leaves after it is built (pre_cts.tcl, post_cts.tcl). The tree
+# One tree of BUFx12-class cells a clock. The macros' clock gates and the
+# spare flops are hung on register leaves after it is built (pre_cts.tcl,
+# post_cts.tcl); each macro clock gate is swapped to a strong one that drives
+# the channel wire to its macro. The tree
 # builder spends skew on setup up to its bound, and routing through the
 # crowded read strip added up to 60 ps more to the branch it had made late,
 # so the bound is 25 ps, well below the 60 ps of the specification.
@@ -132,7 +134,8 @@ export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF           = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW           = 25
 export CTS_MAX_SLEW           = 45
-export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_GATE       = ICGx5_ASAP7_75t_L
+export MACRO_GATE_RAIL_SPACE  = 20
 export MACRO_CLOCK_LATE       = 20
 
 # Port budgets follow the tree, so the constraints are read again once it

@@ -78,65 +78,169 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nearest point of a row to a location, because the macro channels hold no
-# rows and a cell set down in one would have no legal place near it.
-proc nearest_row_point {x y} {
-    set best {}
+# Spare flops hang on the leaf nearest to them among those that drive
+# registers, so that no leaf drives spare flops alone and each spare flop
+# has the latency of the registers beside it.
+proc nearest_leaf {leaves x y} {
+    set best ""
     set best_distance -1
-    foreach row [[ord::get_db_block] getRows] {
-        set box [$row getBBox]
-        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
-        set row_y [$box yMin]
-        set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
-            set best [list $row_x $row_y]
+            set best $leaf
             set best_distance $distance
         }
     }
     return $best
 }
 
-# Each macro gets a clock buffer of its own at the nearest row, driven from
-# the net ahead of the nearest register leaf. Its arrival then matches the
-# registers', where a leaf shared with flops would carry the long channel
-# wire and slow them too.
-set units  [[ord::get_db_tech] getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set index  0
-foreach parked $::parked_macro_clocks {
-    lassign $parked inst_name net_name
-    set inst [$block findInst $inst_name]
-    set clock_pin [$inst findITerm clk]
-    lassign [$clock_pin getAvgXY] - pin_x pin_y
-    lassign [nearest_row_point $pin_x $pin_y] buffer_x buffer_y
+foreach name $::parked_spare_flops {
+    set flop [$block findInst $name]
+    lassign [$flop getLocation] x y
+    set leaf [nearest_leaf $leaves $x $y]
+    if {$leaf eq ""} {
+        error "post_cts.tcl: no register leaf for $name"
+    }
+    [$flop findITerm CLK] connect [[$leaf findITerm Y] getNet]
+}
+puts "post_cts.tcl: [llength $::parked_spare_flops] spare flops hung on register leaves"
 
-    set best ""
-    set best_distance -1
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+# ----------------------------------------------------------------------------
+# Macro clock gates beside their macros
+# ----------------------------------------------------------------------------
+
+# Each macro's clock gate is set down by this step, not by legalization:
+# in the row nearest to the macro's clock pin (the macro channels hold no
+# rows), centred under the nearest pair of M5 supply straps, whose via
+# stacks then feed it from a few tenths of a micron away, and on rail lines
+# that no other macro clock gate within MACRO_GATE_RAIL_SPACE um uses. It is
+# held FIRM, and legalization moves the cells around it.
+set units     [[ord::get_db_tech] getDbUnitsPerMicron]
+set site      [[lindex [$block getRows] 0] getSite]
+set site_w    [$site getWidth]
+set row_h     [$site getHeight]
+set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+if {$gate_master eq "NULL"} {
+    error "post_cts.tcl: no master $::env(MACRO_CLOCK_GATE)"
+}
+set gate_w    [$gate_master getWidth]
+set rail_space [expr {round($::env(MACRO_GATE_RAIL_SPACE) * $units)}]
+
+# Centres of the M5 strap pairs, from the supply nets' special wires
+set strap_edges {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[[$box getTechLayer] getName] ne "M5" || [$box isVia]} {
+                continue
+            }
+            if {[$box getDY] > 10 * [$box getDX]} {
+                lappend strap_edges [list [expr {([$box xMin] + [$box xMax]) / 2}] $net_name]
+            }
         }
     }
-    if {$best eq ""} {
-        error "post_cts.tcl: no register leaf of $net_name for $inst_name"
+}
+set strap_pairs {}
+set strap_edges [lsort -integer -index 0 -unique $strap_edges]
+for {set i 0} {$i + 1 < [llength $strap_edges]} {incr i} {
+    lassign [lindex $strap_edges $i] x0 net0
+    lassign [lindex $strap_edges [expr {$i + 1}]] x1 net1
+    if {$net0 ne $net1 && $x1 - $x0 < $units} {
+        lappend strap_pairs [expr {($x0 + $x1) / 2}]
+        incr i
     }
-    set feed [[$best findITerm A] getNet]
+}
+if {[llength $strap_pairs] == 0} {
+    error "post_cts.tcl: no M5 strap pairs found"
+}
+puts "post_cts.tcl: [llength $strap_pairs] M5 strap pairs"
 
-    set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$index"]
-    set output [odb::dbNet_create $block "macro_clock_$index"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $output
-    $clock_pin connect $output
-    $buffer setLocation $buffer_x $buffer_y
-    $buffer setPlacementStatus PLACED
-    incr index
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER} && [[$inst getMaster] getType] ne "BLOCK"} {
+        set box [$inst getBBox]
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 
-    puts [format "post_cts.tcl: %-44s from %-28s buffer %6.1f um from the pin" \
-        $inst_name [$feed getName] [expr {double(abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y)) / $units}]]
+proc overlaps_fixed {fixed_boxes x0 y0 x1 y1} {
+    foreach box $fixed_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A candidate shares a rail line with a placed gate when their rows touch
+# (the same row or one next to it) and they stand under rail_space apart.
+proc shares_rail {placed x y row_h rail_space} {
+    foreach gate $placed {
+        lassign $gate gx gy
+        if {abs($gy - $y) <= $row_h && abs($gx - $x) < $rail_space} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set placed_gates {}
+set gate_names {}
+foreach parked $::parked_macro_gates {
+    lassign $parked inst_name gate_name net_name
+    set inst [$block findInst $inst_name]
+    set gate [$block findInst $gate_name]
+    lassign [[$inst findITerm clk] getAvgXY] - pin_x pin_y
+
+    # Rows in order of distance from the pin, and in each the three nearest
+    # strap pairs that the row spans
+    set candidates {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        foreach centre $strap_pairs {
+            set x [expr {$centre - $gate_w / 2}]
+            set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_w) * $site_w}]
+            if {$x < [$box xMin] || $x + $gate_w > [$box xMax]} {
+                continue
+            }
+            set distance [expr {abs($x + $gate_w / 2 - $pin_x) + abs($row_y - $pin_y)}]
+            lappend candidates [list $distance $x $row_y [$row getOrient]]
+        }
+    }
+    set chosen {}
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance x y orient
+        if {[overlaps_fixed $fixed_boxes $x $y [expr {$x + $gate_w}] [expr {$y + $row_h}]]} {
+            continue
+        }
+        if {[shares_rail $placed_gates $x $y $row_h $rail_space]} {
+            continue
+        }
+        set chosen $candidate
+        break
+    }
+    if {$chosen eq ""} {
+        error "post_cts.tcl: no place for the clock gate of $inst_name"
+    }
+    lassign $chosen distance x y orient
+
+    set feed [[[nearest_leaf $leaves $x $y] findITerm A] getNet]
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect $feed
+    $gate setOrient $orient
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    $gate setDoNotTouch 1
+    lappend placed_gates [list $x $y]
+    lappend fixed_boxes [list $x $y [expr {$x + $gate_w}] [expr {$y + $row_h}]]
+    lappend gate_names $gate_name
+
+    puts [format "post_cts.tcl: %-44s gate at (%.3f, %.3f) from %-28s %6.1f um from the pin" \
+        $inst_name [expr {double($x) / $units}] [expr {double($y) / $units}] [$feed getName] \
+        [expr {double($distance) / $units}]]
 }
 detailed_placement
 
@@ -145,7 +249,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # A macro whose clock pin lies deep in a channel gets its clock late by the
-# channel wire. Its buffer then moves up the tree, one level a round, until
+# channel wire. Its gate then moves up the tree, one level a round, until
 # it arrives within MACRO_CLOCK_LATE ps of the registers' mean.
 proc mean_register_arrival {} {
     set sum   0.0
@@ -167,9 +271,9 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set target [expr {[mean_register_arrival] + $::env(MACRO_CLOCK_LATE)}]
     set moved 0
-    for {set buffer_index 0} {$buffer_index < $index} {incr buffer_index} {
-        set buffer  [$block findInst "macro_clock_buffer_$buffer_index"]
-        set output  [[$buffer findITerm Y] getNet]
+    foreach gate_name $gate_names {
+        set buffer  [$block findInst $gate_name]
+        set output  [[$buffer findITerm GCLK] getNet]
         foreach iterm [$output getITerms] {
             if {[$iterm isInputSignal]} {
                 set macro_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -179,7 +283,7 @@ for {set round 0} {$round < 3} {incr round} {
         if {$arrival <= $target} {
             continue
         }
-        set feed [[$buffer findITerm A] getNet]
+        set feed [[$buffer findITerm CLK] getNet]
         set upstream ""
         foreach iterm [$feed getITerms] {
             if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
@@ -189,8 +293,8 @@ for {set round 0} {$round < 3} {incr round} {
         if {$upstream eq "" || $upstream eq "NULL"} {
             continue
         }
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm CLK] disconnect
+        [$buffer findITerm CLK] connect $upstream
         incr moved
         puts [format "post_cts.tcl: %-44s %7.1f ps against %7.1f, fed from %s" \
             $macro_pin $arrival $target [$upstream getName]]
