@@ -102,7 +102,9 @@ foreach name $::parked_spare_flops {
     if {$leaf eq ""} {
         error "post_cts.tcl: no register leaf for $name"
     }
+    $flop setDoNotTouch 0
     [$flop findITerm CLK] connect [[$leaf findITerm Y] getNet]
+    $flop setDoNotTouch 1
 }
 puts "post_cts.tcl: [llength $::parked_spare_flops] spare flops hung on register leaves"
 
