@@ -134,7 +134,11 @@ set strap_edges {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[[$box getTechLayer] getName] ne "M5" || [$box isVia]} {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ne "M5"} {
                 continue
             }
             if {[$box getDY] > 10 * [$box getDX]} {
