@@ -221,3 +221,17 @@ needs   = ["build/synth/amphibole_acq.v"]
 what   = "constant_output"
 names  = ["res_data[62]", "res_data[61]", "res_data[55]", "res_data[54]", "res_data[53]", "res_data[52]", "res_data[51]", "res_data[50]", "res_data[49]", "res_data[48]", "res_data[47]", "res_data[31]", "res_data[30]", "res_data[29]"]
 reason = "reserved bits of the result beat, zero in every beat by the interface's format"
+
+# The macro clock gates: a gate that opens one cycle after its access, and a
+# gate that stays closed in write cycles.
+[[fault]]
+name    = "macro_gate_late"
+patch   = "tests/faults/macro_gate_late.patch"
+command = "make bench-run BENCH_TEST=capture"
+says    = "capture search: beat 0 is 0000000000000000, expected 83002d3c00c17357"
+
+[[fault]]
+name    = "macro_gate_write_closed"
+patch   = "tests/faults/macro_gate_write_closed.patch"
+command = "make bench-run BENCH_TEST=edges"
+says    = "edges: beat 0 is 0000000000000000, expected 9c00002300004807"
