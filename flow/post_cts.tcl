@@ -299,8 +299,10 @@ for {set round 0} {$round < 3} {incr round} {
         if {$upstream eq "" || $upstream eq "NULL"} {
             continue
         }
+        $buffer setDoNotTouch 0
         [$buffer findITerm CLK] disconnect
         [$buffer findITerm CLK] connect $upstream
+        $buffer setDoNotTouch 1
         incr moved
         puts [format "post_cts.tcl: %-44s %7.1f ps against %7.1f, fed from %s" \
             $macro_pin $arrival $target [$upstream getName]]
