@@ -399,3 +399,58 @@ its resolution.
        ignore them while ``state`` reads 4.
      - ``core_reset`` run, which reads ``STATUS`` in every ring cycle of a
        core reset and fails on a station that clears them in reset
+
+7. Power and Base Layout of Release 1.2
+=======================================
+
+Release 1.2 has a power goal of 75 mW at TT on the workload (specification,
+section 1). The measures of run record 15 that are built, and the changes
+to the layout recipe that the first 1.2 layout E18 called for, are listed
+below. Their results are in run record 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Resolution
+     - Covered by
+   * - DR-27
+     - The 17 macro clock pins drew 67.45 mW of the 131.4 mW of release 1.1
+       at every edge, although each macro is accessed in 0.09 to 0.67% of
+       the cycles (run record 15, plan 3).
+     - high
+     - Each SRAM wrapper gates its macro's clock with the macro's own
+       enable, the same signal as ``ce_in`` sampled at the same edge. The
+       gate is held open while the unit's reset is high, so that the
+       snapshot models see their preload edges, and by ``scan_en``. The
+       function, the ports and the pass interval are unchanged.
+     - the locked bench on the RTL (16 of 16 runs, 82,266 cycles a pass);
+       faults ``macro_gate_late`` (a gate that opens one cycle after the
+       access, fails ``capture``) and ``macro_gate_write_closed`` (a gate
+       closed in write cycles, fails ``edges``); sign-off's ``power`` and
+       ``gatesim`` checks
+   * - DR-28
+     - The ``VSS`` drop of E17 (2.77%) and the ``VDD`` drop of E18 (2.14%)
+       were set by where legalization put two macro clock buffers: on one
+       rail line, 4.65 µm from the nearest via stack.
+     - medium
+     - The macro clock step now places each macro's clock gate itself, FIRM,
+       in the row nearest the macro's clock pin, centred under a pair of M5
+       supply straps, whose via stacks feed it, and on rail lines that no
+       other macro clock gate within 20 µm uses. Legalization moves the
+       other cells around it. With the gate in place of the buffer, the
+       cell switches its load only in access cycles.
+     - the macro clock step's own report of each gate's place; sign-off's
+       ``ir`` check
+   * - DR-29
+     - In E18 the tree builder gave two leaves to spare flops alone, so a
+       spare flop did not share the latency of the registers beside it,
+       and the spare check failed.
+     - medium
+     - The spare flops are taken off the clock before the tree and hung on
+       the nearest leaf that drives registers after it, so no leaf can
+       drive spare flops alone, whatever the netlist.
+     - the spare check's wiring item on each new layout

@@ -30,6 +30,11 @@ a ring reset                          (DR-25)
 ``STATUS`` fields in a core reset     documents and the ``core_reset`` run (DR-26)
 power and drop of layout E17          measured, with a plan of measures (run record 15)
 layout of the 1.2 RTL, E18            built with the 1.1 recipe by run F13 (run record 14)
+a clock gate on each macro clock      in the RTL (DR-27); power 64.169 mW at TT in run F14
+                                      against the goal of 75 mW (run record 16)
+macro clock gates placed by the       in the recipe (DR-28, DR-29); F14 fails sign-off's port
+recipe, spare flops on register       skew (39.6 ps against 33.9 ps) and the own core skew
+leaves                                check (66.3 ps at SS)
 ====================================  =====================================================
 
 2. Release 1.1

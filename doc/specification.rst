@@ -41,6 +41,15 @@ Samples a pass         81,840                          81,840
 Pass interval limit    82,500 cycles                   82,500
 =====================  ==============================  =========
 
+Release 1.2 adds three targets on the same function, workload and pass
+interval. The power on the workload at TT is at most 75 mW (release 1.1:
+131.4 mW). The static drop of each supply rail on the final layout is at
+most 2.0%, a target of the project under the 3% limit. Setup at SS and hold
+at FF keep margins not smaller than those of release 1.1 (+25.6 ps and
++8.3 ps), unless a run record gives the reason. Each SRAM macro's clock
+runs only in the cycles of its accesses, in reset and in scan shift
+(section 4.1).
+
 Every integer formula in this document uses floor division and is exact.
 No library rounding is used in the model or the RTL.
 
@@ -261,7 +270,8 @@ the macro samples its address. The stages are listed below.
 =====  ===========================================================
 Edge   Stage
 =====  ===========================================================
-0      address and ``ce_in`` sampled by the macro
+0      address and ``ce_in`` sampled by the macro, whose clock gate
+       samples the same enable at the same edge
 1      read word captured in the reader's word register
 2      sample register (4 bits a band)
 3      transport register beside the lane array

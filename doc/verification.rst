@@ -249,6 +249,25 @@ last beat carries bin −3 instead of −2 with the right cell and energy
 (DR-20). Mutant 100 is the one survivor, and section 3.3 shows that it
 changes no port.
 
+3.6 Macro Clock Gates
+---------------------
+
+Each macro's clock gate samples the macro's own enable (design review
+DR-27). The locked bench checks the gates through the function: every run
+reads the snapshot, the grid and the CFAR row buffers, so a gate closed in
+an access cycle loses a write or a read and changes the beats. The two
+faults above show it for a gate one cycle late (snapshot) and for a gate
+closed in writes (CFAR row buffers). The snapshot models load their
+preload only after 16 edges of their own clock, so a gate closed through
+the reset fails every run that reads a snapshot.
+
+Left out: no test checks that a gate is closed in the cycles without an
+access, which only the power figure shows; no fault was planted in the grid
+macros' gates, which share the wrapper code of the others; and the scan
+shift check does not shift through the macros, which hold no scan cells,
+so the gate's test enable is covered only by structure (the ``scan_en``
+connection) and not by a run.
+
 4. Own Checks
 =============
 
@@ -343,6 +362,11 @@ clearing dump         ``clear_dump_abort_lanes.patch`` (the       ``CLEAR_DUMP F
                       station clears ``snapshot`` and             snapshot 0 and passes 0, expected
                       ``passes`` in a core reset)                 snapshot 0 and passes 1 from before
                                                                   the reset``
+``capture`` run       ``macro_gate_late.patch`` (the snapshot     ``capture search: beat 0 is
+                      macros' clock gates sample the enable one   0000000000000000, expected
+                      cycle late)                                 83002d3c00c17357``
+``edges`` run         ``macro_gate_write_closed.patch`` (the      ``edges: beat 0 is 0000000000000000,
+                      CFAR row buffers' gates closed in writes)   expected 9c00002300004807``
 ``ring_reset`` run    ``start_setup_late.patch`` (the setup       ``first beat 84002d3c009b40c5 is in bin
                       of a start copied one step later)           4, so the start ran on the previous
                                                                   setup``

@@ -154,4 +154,6 @@ Record                  Subject
                         ``REV`` and its first layout E18 (run F13)
 15_power_and_drop       where the power and the static drop of E17 go, and
                         the plan of measures for the 1.2 base layout
+16_macro_clock_gates    the macro clock gates, the new macro clock step and
+                        spare flop leaves, and run F14
 ======================  =====================================================
