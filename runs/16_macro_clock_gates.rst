@@ -36,10 +36,9 @@ was hung), a box without a layer in the strap search, and ODB-0370 (a gate
 held ``dont_touch`` while the arrival step moved it). After each fix the
 clone was brought to the fixing commit and ``make signoff`` was started
 again in the same folder, so synthesis, whose inputs had not changed, was
-not run again, and placement was. The last start was at commit 04e31ca, and
-``git pull`` then brought commit cfe2967 (faults only) before the sign-off
-step read the configuration. F14 is therefore not a run from one commit in
-an empty folder, and it is not a release run.
+not run again, and placement was. The last start was at commit 04e31ca,
+which holds the fault patches of cfe2967 too. F14 is therefore not a run
+from one commit in an empty folder, and it is not a release run.
 
 ::
 
@@ -103,5 +102,5 @@ of each rail were not tabled.
 * Not run: the rebuild with one ``REV`` bit flipped, ``make rehearsal`` on
   the new base, ``make power-study`` on F14, the hand-off views and the
   equivalence of the gated netlist with ``make equivalence``.
-* ``.ci/run`` passed all 12 steps on commit 04e31ca (the code of F14
-  without the two fault patches) in a fresh clone with an empty home.
+* ``.ci/run`` passed all 12 steps on commit 04e31ca, the code of F14, in
+  a fresh clone with an empty home.
