@@ -49,11 +49,25 @@ module acq_capture (
     logic [4:0]   pad;
     logic         accept;
     logic         full;
+    logic         count_clear;
+    logic         count_clk;
 
     assign full   = (taken == 17'(SAMPLES));
     assign accept = port_valid && !full && !restart;
 
-    always_ff @(posedge clk) begin
+    // The count is cleared in every cycle in which the capture is closed,
+    // which is nearly all of them, so the gate opens for that clear only
+    // while the count is nonzero.
+    assign count_clear = rst || restart || (!open && taken != 17'd0);
+
+    acq_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_clear || accept),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
         if (rst || !open || restart)
             taken <= '0;
         else if (accept)

@@ -7,6 +7,7 @@ module acq_cdc (
     input  logic        clk_core,
     input  logic        rst_core,
     input  logic        clk_ring,
+    input  logic        scan_en,
 
     // Ring side
     input  logic        ring_request,
@@ -198,17 +199,23 @@ module acq_cdc (
     logic [4:0]  doppler_last;
     logic [3:0]  detect_shift;
     logic [7:0]  detect_multiplier;
+    logic        setup_clk;
 
-    always_ff @(posedge clk_core) begin
-        if (setup_taken) begin
-            setup_code        <= ring_code;
-            window_cell       <= ring_window[14:0];
-            window_count      <= ring_window[23:16];
-            doppler_first     <= ring_doppler[4:0];
-            doppler_last      <= ring_doppler[12:8];
-            detect_shift      <= ring_detect[3:0];
-            detect_multiplier <= ring_detect[15:8];
-        end
+    acq_clock_gate u_setup_gate (
+        .clk         (clk_core),
+        .enable      (setup_taken),
+        .test_enable (scan_en),
+        .gated_clk   (setup_clk)
+    );
+
+    always_ff @(posedge setup_clk) begin
+        setup_code        <= ring_code;
+        window_cell       <= ring_window[14:0];
+        window_count      <= ring_window[23:16];
+        doppler_first     <= ring_doppler[4:0];
+        doppler_last      <= ring_doppler[12:8];
+        detect_shift      <= ring_detect[3:0];
+        detect_multiplier <= ring_detect[15:8];
     end
 
     assign setup_window  = {window_count, 1'b0, window_cell};
@@ -225,12 +232,19 @@ module acq_cdc (
         end
     end
 
-    always_ff @(posedge clk_core) begin
-        if (step == STEP_SAMPLE) begin
-            held_state    <= status_state;
-            held_snapshot <= status_snapshot;
-            held_passes   <= status_passes;
-        end
+    logic status_clk;
+
+    acq_clock_gate u_status_gate (
+        .clk         (clk_core),
+        .enable      (step == STEP_SAMPLE),
+        .test_enable (scan_en),
+        .gated_clk   (status_clk)
+    );
+
+    always_ff @(posedge status_clk) begin
+        held_state    <= status_state;
+        held_snapshot <= status_snapshot;
+        held_passes   <= status_passes;
     end
 
 endmodule

@@ -97,6 +97,7 @@ module acq_cfar #(
     logic               step_done;
     logic               test_step;
     logic               end_step;
+    logic               step_clk;
 
     always_comb begin
         case (slot)
@@ -126,7 +127,14 @@ module acq_cfar #(
             state <= IDLE;
     end
 
-    always_ff @(posedge clk) begin
+    acq_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (accept || (state == SCAN)),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
         if (accept) begin
             step <= FIRST_STEP;
             slot <= 3'd0;

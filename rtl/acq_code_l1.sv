@@ -6,6 +6,7 @@
 module acq_code_l1 (
     input  logic           clk,
     input  logic           rst,
+    input  logic           scan_en,
     input  logic           load,
     input  logic [9:0]     g2_initial,
     input  logic [15:0]    start_phase,
@@ -43,6 +44,7 @@ module acq_code_l1 (
     logic          step_one;
     logic          step_two;
     logic          chip_step;
+    logic          seek_clk;
 
     assign step_one  = head_valid && !stall && !seeking;
     assign step_two  = head_window_shift && stall && !seeking;
@@ -50,7 +52,14 @@ module acq_code_l1 (
                     || (step_one && position == 6'(SAMPLES_PER_CHIP - 1))
                     || (step_two && position >= 6'(SAMPLES_PER_CHIP - 2));
 
-    always_ff @(posedge clk) begin
+    acq_clock_gate u_seek_gate (
+        .clk         (clk),
+        .enable      (rst || load || seeking),
+        .test_enable (scan_en),
+        .gated_clk   (seek_clk)
+    );
+
+    always_ff @(posedge seek_clk) begin
         if (rst) begin
             seeking   <= 1'b0;
             ready     <= 1'b0;

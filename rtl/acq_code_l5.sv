@@ -6,6 +6,7 @@
 module acq_code_l5 (
     input  logic           clk,
     input  logic           rst,
+    input  logic           scan_en,
     input  logic           load,
     input  logic [12:0]    xb_initial,
     input  logic [15:0]    start_phase,
@@ -59,6 +60,7 @@ module acq_code_l5 (
     logic          step_one;
     logic          step_two;
     logic          chip_step;
+    logic          seek_clk;
 
     assign step_one  = head_valid && !stall && !seeking;
     assign step_two  = head_window_shift && stall && !seeking;
@@ -66,7 +68,14 @@ module acq_code_l5 (
                     || (step_one && position == 2'(SAMPLES_PER_CHIP - 1))
                     || (step_two && position >= 2'(SAMPLES_PER_CHIP - 2));
 
-    always_ff @(posedge clk) begin
+    acq_clock_gate u_seek_gate (
+        .clk         (clk),
+        .enable      (rst || load || seeking),
+        .test_enable (scan_en),
+        .gated_clk   (seek_clk)
+    );
+
+    always_ff @(posedge seek_clk) begin
         if (rst) begin
             seeking   <= 1'b0;
             ready     <= 1'b0;

@@ -141,6 +141,8 @@ module acq_combine #(
     logic         last_tuple;
     logic         partner_moves;
     logic [7:0]   written;
+    logic         sequence_clk;
+    logic         written_clk;
 
     assign last_tuple    = (tuple == 4'd15);
     assign partner_moves = (phase == 4'd9);
@@ -184,7 +186,14 @@ module acq_combine #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    acq_clock_gate u_sequence_gate (
+        .clk         (clk),
+        .enable      (start || ((state == ROTATE) && last_tuple)),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk) begin
         if (start) begin
             cell_index    <= 8'd0;
             phase   <= 4'd5;
@@ -516,7 +525,14 @@ module acq_combine #(
             row_write <= tuple_valid[8] && tuple_last[8] && tuple_ms_flag[8];
     end
 
-    always_ff @(posedge clk) begin
+    acq_clock_gate u_written_gate (
+        .clk         (clk),
+        .enable      (clear || start || row_write),
+        .test_enable (scan_en),
+        .gated_clk   (written_clk)
+    );
+
+    always_ff @(posedge written_clk) begin
         if (clear || start)
             written <= 8'd0;
         else if (row_write)

@@ -100,6 +100,7 @@ module acq_peaks #(
     // ------------------------------------------------------------------------
 
     logic         list_clk;
+    logic         valid_clk;
     logic         take_new [ENTRIES];
     logic         move_down [ENTRIES];
 
@@ -122,7 +123,14 @@ module acq_peaks #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    acq_clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (clear || insert || pop),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
         for (int index = 0; index < ENTRIES; index++) begin
             if (clear)
                 entry_valid[index] <= 1'b0;

@@ -6,6 +6,7 @@
 module acq_ring (
     input  logic        clk_ring,
     input  logic        rst_ring,
+    input  logic        scan_en,
 
     // Ring ports
     input  logic        ring_in_valid,
@@ -230,8 +231,16 @@ module acq_ring (
     logic [4:0]  doppler_last;
     logic [3:0]  detect_shift;
     logic [7:0]  detect_multiplier;
+    logic        setup_clk;
 
-    always_ff @(posedge clk_ring) begin
+    acq_clock_gate u_setup_gate (
+        .clk         (clk_ring),
+        .enable      (rst_ring || setup_write),
+        .test_enable (scan_en),
+        .gated_clk   (setup_clk)
+    );
+
+    always_ff @(posedge setup_clk) begin
         if (rst_ring) begin
             ring_code         <= 23'h7F_FFFF;
             window_cell       <= 15'd0;
@@ -357,7 +366,16 @@ module acq_ring (
     // Status snapshot
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk_ring) begin
+    logic status_clk;
+
+    acq_clock_gate u_status_gate (
+        .clk         (clk_ring),
+        .enable      (rst_ring || answer_arrives),
+        .test_enable (scan_en),
+        .gated_clk   (status_clk)
+    );
+
+    always_ff @(posedge status_clk) begin
         if (rst_ring) begin
             status_state    <= 3'd0;
             status_snapshot <= 1'b0;

@@ -8,6 +8,7 @@ module acq_seq #(
 ) (
     input  logic           clk,
     input  logic           rst,
+    input  logic           scan_en,
 
     // Commands and status
     input  logic           cmd_valid,
@@ -379,22 +380,37 @@ module acq_seq #(
     // ------------------------------------------------------------------------
 
     logic [22:0]    code_setup;
+    logic           setup_clk;
 
-    always_ff @(posedge clk) begin
-        if (start_accept) begin
-            code_setup  <= setup_code;
-            first_cell  <= setup_window[14:0];
-            first_bin   <= setup_doppler[4:0];
-            last_bin    <= setup_doppler[12:8];
-            setup_shift <= setup_detect[3:0];
-            setup_k     <= setup_detect[15:8];
-        end
+    acq_clock_gate u_setup_gate (
+        .clk         (clk),
+        .enable      (start_accept),
+        .test_enable (scan_en),
+        .gated_clk   (setup_clk)
+    );
+
+    always_ff @(posedge setup_clk) begin
+        code_setup  <= setup_code;
+        first_cell  <= setup_window[14:0];
+        first_bin   <= setup_doppler[4:0];
+        last_bin    <= setup_doppler[12:8];
+        setup_shift <= setup_detect[3:0];
+        setup_k     <= setup_detect[15:8];
     end
 
     assign code_g2_initial = code_setup[9:0];
     assign code_xb_initial = code_setup[22:10];
 
-    always_ff @(posedge clk) begin
+    logic           position_clk;
+
+    acq_clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (rst || start_accept || (handoff && !search_last)),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
         if (rst) begin
             bin          <= '0;
             windows_left <= '0;
@@ -411,7 +427,16 @@ module acq_seq #(
     end
 
     // Delay cell of lane 0, moving down by LANES at each window change
-    always_ff @(posedge clk) begin
+    logic           origin_clk;
+
+    acq_clock_gate u_origin_gate (
+        .clk         (clk),
+        .enable      ((mode == MODE_SETUP && setup_step == 2'd0) || (handoff && change_window)),
+        .test_enable (scan_en),
+        .gated_clk   (origin_clk)
+    );
+
+    always_ff @(posedge origin_clk) begin
         if (mode == MODE_SETUP && setup_step == 2'd0)
             cell0 <= (first_cell >= 15'(CELLS)) ? first_cell - 15'(CELLS) : first_cell;
         else if (handoff && change_window)
@@ -425,15 +450,29 @@ module acq_seq #(
     // The generators start CLEAR_CYCLES double shifts ahead of sample 0 of
     // the first window: phase (-2 x cell0 - 2 x CLEAR_CYCLES + 1) mod 40,920.
     logic [16:0]    phase_span;
+    logic           span_clk;
+    logic           start_phase_clk;
 
-    always_ff @(posedge clk) begin
-        if (mode == MODE_SETUP && setup_step == 2'd1)
-            phase_span <= {1'b0, cell0, 1'b0} + 17'(2 * CLEAR_CYCLES - 1);
+    acq_clock_gate u_span_gate (
+        .clk         (clk),
+        .enable      (mode == MODE_SETUP && setup_step == 2'd1),
+        .test_enable (scan_en),
+        .gated_clk   (span_clk)
+    );
+
+    always_ff @(posedge span_clk) begin
+        phase_span <= {1'b0, cell0, 1'b0} + 17'(2 * CLEAR_CYCLES - 1);
     end
 
-    always_ff @(posedge clk) begin
-        if (mode == MODE_SETUP && setup_step == 2'd2)
-            code_start_phase <= (phase_span <= 17'(PERIOD)) ? 16'(17'(PERIOD) - phase_span) : 16'(17'(2 * PERIOD) - phase_span);
+    acq_clock_gate u_start_phase_gate (
+        .clk         (clk),
+        .enable      (mode == MODE_SETUP && setup_step == 2'd2),
+        .test_enable (scan_en),
+        .gated_clk   (start_phase_clk)
+    );
+
+    always_ff @(posedge start_phase_clk) begin
+        code_start_phase <= (phase_span <= 17'(PERIOD)) ? 16'(17'(PERIOD) - phase_span) : 16'(17'(2 * PERIOD) - phase_span);
     end
 
     always_ff @(posedge clk) begin
@@ -455,8 +494,11 @@ module acq_seq #(
     logic [4:0]     tune_bin;
     logic [7:0]     tune_rest;
     logic [8:0]     rest_sum;
+    logic           tune_step;
+    logic           tune_clk;
 
     assign tune_begin = (mode == MODE_SETUP && setup_step == 2'd0) || final_begin;
+    assign tune_step  = tune_busy && tune_bin != tune_target;
     assign rest_sum   = {1'b0, tune_rest} + {1'b0, L5_REST_STEP};
 
     always_ff @(posedge clk) begin
@@ -471,13 +513,20 @@ module acq_seq #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    acq_clock_gate u_tune_gate (
+        .clk         (clk),
+        .enable      (rst || tune_begin || tune_step),
+        .test_enable (scan_en),
+        .gated_clk   (tune_clk)
+    );
+
+    always_ff @(posedge tune_clk) begin
         if (rst || tune_begin) begin
             tune_bin     <= -5'sd10;
             tune_rest    <= L5_REST_START;
             frequency_l1 <= L1_WORD_START;
             frequency_l5 <= L5_WORD_START;
-        end else if (tune_busy && tune_bin != tune_target) begin
+        end else if (tune_step) begin
             tune_bin     <= tune_bin + 5'd1;
             tune_rest    <= (rest_sum >= 9'(L5_DIVISOR)) ? 8'(rest_sum - 9'(L5_DIVISOR)) : rest_sum[7:0];
             frequency_l1 <= frequency_l1 + L1_WORD_STEP;
@@ -501,13 +550,20 @@ module acq_seq #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (handoff) begin
-            pass_bin   <= bin;
-            pass_cell0 <= cell0;
-            pass_bank  <= parity;
-            pass_last  <= search_last;
-        end
+    logic           record_clk;
+
+    acq_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (handoff),
+        .test_enable (scan_en),
+        .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+        pass_bin   <= bin;
+        pass_cell0 <= cell0;
+        pass_bank  <= parity;
+        pass_last  <= search_last;
     end
 
     // ------------------------------------------------------------------------
@@ -550,7 +606,16 @@ module acq_seq #(
             status_snapshot <= 1'b1;
     end
 
-    always_ff @(posedge clk) begin
+    logic           passes_clk;
+
+    acq_clock_gate u_passes_gate (
+        .clk         (clk),
+        .enable      (rst || start_accept || handoff),
+        .test_enable (scan_en),
+        .gated_clk   (passes_clk)
+    );
+
+    always_ff @(posedge passes_clk) begin
         if (rst || start_accept)
             passes <= '0;
         else if (handoff)

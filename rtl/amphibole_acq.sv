@@ -242,6 +242,7 @@ module amphibole_acq #(
     acq_code_l1 u_code_l1 (
         .clk               (clk_core),
         .rst               (rst_lanes),
+        .scan_en           (scan_en),
         .load              (code_load),
         .g2_initial        (code_g2_initial),
         .start_phase       (code_start_phase),
@@ -256,6 +257,7 @@ module amphibole_acq #(
     acq_code_l5 u_code_l5 (
         .clk               (clk_core),
         .rst               (rst_lanes),
+        .scan_en           (scan_en),
         .load              (code_load),
         .xb_initial        (code_xb_initial),
         .start_phase       (code_start_phase),
@@ -376,6 +378,7 @@ module amphibole_acq #(
     ) u_seq (
         .clk              (clk_core),
         .rst              (rst_seq),
+        .scan_en          (scan_en),
         .cmd_valid        (cmd_valid),
         .cmd_code         (cmd_code),
         .setup_code       (setup_code),
@@ -611,6 +614,7 @@ module amphibole_acq #(
     acq_ring u_ring (
         .clk_ring         (clk_ring),
         .rst_ring         (rst_ring),
+        .scan_en          (scan_en),
         .ring_in_valid    (ring_in_valid),
         .ring_in_frame    (ring_in_frame),
         .ring_out_valid   (ring_out_valid),
@@ -634,6 +638,7 @@ module amphibole_acq #(
         .clk_core         (clk_core),
         .rst_core         (rst_control),
         .clk_ring         (clk_ring),
+        .scan_en          (scan_en),
         .ring_request     (ring_request),
         .ring_command     (ring_command),
         .ring_reset_flag  (ring_reset_flag),

@@ -76,6 +76,7 @@ module clear_dump_tb #(
     ) dut (
         .clk              (clk),
         .rst              (rst),
+        .scan_en          (1'b0),
         .cmd_valid        (cmd_valid),
         .cmd_code         (cmd_code),
         .setup_code       (23'h2D_5EC9),
