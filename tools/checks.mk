@@ -65,11 +65,12 @@ reset-check-netlist: $(CELL_MODELS)
 CLEAR_DUMP_DIR   := $(CHECKS_DIR)/clear_dump
 CLEAR_DUMP_LANES ?= 64 66 70 128 190 191 192 193 195 196 197 199 200 220 224
 
-clear-dump-check:
+clear-dump-check: $(CELL_MODELS)
 	@failed=""; \
 	for lanes in $(CLEAR_DUMP_LANES); do \
 	    mkdir -p $(CLEAR_DUMP_DIR)/lanes_$$lanes; \
-	    printf '%s\n' rtl/acq_seq.sv tb/clear_dump_tb.sv > $(CLEAR_DUMP_DIR)/lanes_$$lanes/files.f; \
+	    printf '%s\n' rtl/acq_clock_gate.sv $(CLOCK_GATE) rtl/acq_seq.sv tb/clear_dump_tb.sv \
+	        > $(CLEAR_DUMP_DIR)/lanes_$$lanes/files.f; \
 	    ( $(call simulate,$(CLEAR_DUMP_DIR)/lanes_$$lanes,clear_dump_tb,CLEAR_DUMP_LANES,-G LANES=$$lanes) ) \
 	        || failed="$$failed $$lanes"; \
 	done; \
