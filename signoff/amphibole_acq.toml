@@ -191,7 +191,8 @@ command = "make bench-run BENCH_TEST=ring_reset"
 says    = "so the start ran on the previous setup"
 
 # The station clears its held snapshot and passes during a core reset, where
-# STATUS keeps them until the first snapshot after the flag.
+# STATUS keeps them until the first snapshot after the flag. The patch opens
+# the snapshot's clock gate for that clear too.
 [[fault]]
 name    = "status_cleared_in_reset"
 patch   = "tests/faults/status_cleared_in_reset.patch"
@@ -235,3 +236,11 @@ name    = "macro_gate_write_closed"
 patch   = "tests/faults/macro_gate_write_closed.patch"
 command = "make bench-run BENCH_TEST=edges"
 says    = "edges: beat 0 is 0000000000000000, expected 9c00002300004807"
+
+# A register group's clock gate whose enable leaves out the reset, so the
+# station's setup registers miss their reset values.
+[[fault]]
+name    = "ring_setup_gate_no_reset"
+patch   = "tests/faults/ring_setup_gate_no_reset.patch"
+command = "make bench-run BENCH_TEST=ring"
+says    = "reset values: read of 0x04 gives"
