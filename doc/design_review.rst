@@ -406,7 +406,8 @@ its resolution.
 Release 1.2 has a power goal of 75 mW at TT on the workload (specification,
 section 1). The measures of run record 15 that are built, and the changes
 to the layout recipe that the first 1.2 layout E18 called for, are listed
-below. Their results are in run record 16.
+below. Their results are in run record 16, apart from the register group
+gates of DR-31, which Verification, section 3.8, lists with their checks.
 
 .. list-table::
    :header-rows: 1
@@ -454,3 +455,21 @@ below. Their results are in run record 16.
        the nearest leaf that drives registers after it, so no leaf can
        drive spare flops alone, whatever the netlist.
      - the spare check's wiring item on each new layout
+   * - DR-31
+     - A clock gate on a register group that is reset in the same block must
+       open for the reset. The station's setup gate opened on
+       ``setup_write`` alone leaves the setup registers at their power-up
+       values through the ring reset, and a read of DETECT gives
+       ``0000xx0x`` in place of ``0000400a``. A gate also hides a fault
+       written only into its block: the status clear of DR-26 passed every
+       run once the snapshot was gated, until its patch opened the gate too.
+     - medium
+     - Each of the 19 register group gates opens on the group's load
+       condition with the reset included where the group is reset, and the
+       block keeps its reset and load as before, so every register takes
+       the same value in every cycle. The origin registers that the row
+       origin proof reads, the code line's source and every synchronizer
+       stage stay ungated.
+     - fault ``ring_setup_gate_no_reset`` (fails ``ring``); the locked bench
+       on the RTL (16 of 16 runs, 82,266 cycles a pass); equivalence of the
+       netlist with the RTL before the gates; the reset check

@@ -268,6 +268,114 @@ shift check does not shift through the macros, which hold no scan cells,
 so the gate's test enable is covered only by structure (the ``scan_en``
 connection) and not by a run.
 
+3.8 Register Group Gates
+------------------------
+
+Register groups of 8 bits or more that take a new value in fewer than a
+quarter of the cycles are clocked through a gate of their own in their unit
+(design review DR-31). A group is the registers of one ``always_ff`` block
+with one load condition. The gate's enable is that load condition, with the
+reset included where the group is reset, and the block keeps its own
+conditions. Every register therefore holds the same value as it would
+without the gate, in every cycle. The test enable is ``scan_en``, which now
+also reaches the sequencer, both code generators, the ring station and the
+handshake.
+
+Each load share was judged from the RTL first and then counted in the
+``workload`` run, over 341,978 ``clk_core`` cycles and 57,965 ``clk_ring``
+cycles, with a counter bound to every gate outside the repository. The
+counts include the reset cycles at the start of the run. The 19 gates hold
+513 register bits, as listed in the following table.
+
+=========  ==================================  ====  ==================================  ===============  ===================
+Unit       Registers                           Bits  Load condition                      Load share       Judged from
+=========  ==================================  ====  ==================================  ===============  ===================
+sequencer  ``code_setup``, ``first_cell``,     60    ``start_accept``                    1 cycle          RTL, once a search
+           ``first_bin``, ``last_bin``,
+           ``setup_shift``, ``setup_k``
+sequencer  ``bin``, ``windows_left``,          15    reset, ``start_accept``, or         0.022%           RTL, once a pass
+           ``parity``                                ``handoff`` before the last pass
+sequencer  ``cell0``                           15    setup step 0, or ``handoff`` with   0.001%           RTL, once a window
+                                                     ``change_window``
+sequencer  ``phase_span``                      17    setup step 1                        1 cycle          RTL, once a search
+sequencer  ``code_start_phase``                16    setup step 2                        1 cycle          RTL, once a search
+sequencer  ``frequency_l1``,                   77    reset, ``tune_begin`` or            0.040%           RTL, up to 21
+           ``frequency_l5``, ``tune_bin``,           ``tune_step``                                        cycles a pass
+           ``tune_rest``
+sequencer  ``pass_bin``, ``pass_cell0``,       22    ``handoff``                         0.001%           RTL, once a pass
+           ``pass_bank``, ``pass_last``
+sequencer  ``passes``                          16    reset, ``start_accept`` or          0.022%           RTL, once a pass
+                                                     ``handoff``
+handshake  ``setup_code`` and the held         68    ``setup_taken``                     1 cycle          RTL, once a start
+           window, Doppler and detection
+           fields
+handshake  ``held_state``, ``held_snapshot``,  20    ``step`` at ``STEP_SAMPLE``         2.118%           measured
+           ``held_passes``
+station    ``ring_code`` and the window,       68    ring reset or ``setup_write``       0.028% of ring   RTL, once a setup
+           Doppler and detection fields                                                  cycles           write
+station    ``status_state``,                   20    ring reset or ``answer_arrives``    12.516% of ring  measured
+           ``status_snapshot``,                                                          cycles
+           ``status_passes``
+code L1    ``remaining``, ``seeking``,         18    reset, ``load`` or ``seeking``      0.230%           RTL, once a search
+           ``ready``
+code L5    ``remaining``, ``seeking``,         18    reset, ``load`` or ``seeking``      2.107%           RTL, once a search
+           ``ready``
+combiner   ``cell_index``, ``phase``,          17    ``start``, or the last tuple in     0.226%           RTL, once a cell
+           ``partner``                               ``ROTATE``
+combiner   ``written``                         8     reset, abort, ``start`` or          0.246%           RTL, once a cell
+                                                     ``row_write``
+CFAR       ``step``, ``slot``                  13    ``accept`` or state ``SCAN``        1.183%           measured
+peak list  ``entry_valid``                     8     clear, ``insert`` or ``pop``        0.026%           RTL, per detection
+capture    ``taken``                           17    reset, restart, a nonzero count     0.020%           RTL, once a capture
+                                                     while closed, or ``accept``
+=========  ==================================  ====  ==================================  ===============  ===================
+
+The capture count is cleared in every cycle in which the capture is closed,
+so its gate opens for that clear only while the count is nonzero. Loading
+zero into a zero count changes nothing, so the function is the same. The
+station runs a handshake round about every eight ring cycles even without
+a command, and takes a status snapshot at each answer, which gives its
+status group the highest share.
+
+The groups below were left without a gate, each for the reason given.
+
+==========================================  ====  ==============================================
+Group                                       Bits  Reason
+==========================================  ====  ==============================================
+combiner ``pending_*`` and ``row_done_*``,  66    The row origin proof (section 3.3) takes gated
+CFAR ``bank``, ``bin``, ``cell0``,                registers as free values, so the origin
+``last``                                          registers and their groups stay on the clock.
+code L1 ``g1``, ``g2``, code L5 ``xa``,     60    They drive the code line, whose nets the
+``xb``, ``chip``                                  architecture fixes. The L5 group also loads in
+                                                  a quarter of the streaming cycles.
+sequencer ``read_address``, ``feed_count``  28    Loaded in every cycle or every streaming cycle.
+capture ``write_address``, ``port_data``    19    Loaded in every cycle.
+CFAR ``tag_index``, ``tag_slot``            22    Pipeline registers loaded in every cycle.
+wipe-off ``phase``                          64    Loaded with every valid sample.
+station ``ring_out_frame``                  48    Loaded in every ring cycle.
+stall, dump counters, broadcast copies      --    Fixed by the architecture.
+synchronizer stages                         --    Never gated.
+==========================================  ====  ==============================================
+
+The gated RTL passes the locked bench (16 of 16 runs, ``bench_pass_cycles``
+82,266), the reset check (0 misses in 553 samples), the clearing dump check
+at every size and the row origin proof. The synthesized netlist is proved
+equal to the RTL before the gates (``make equivalence-previous`` with
+``PREVIOUS_COMMIT`` at 36c62e9) and to its own RTL. With the station's setup
+gate opened on ``setup_write`` alone (``tests/faults/ring_setup_gate_no_reset.patch``),
+the ``ring`` run fails with ``BENCH FAIL ring: reset values: read of 0x04
+gives 0000xx0x, expected 0000400a``. With the reset left out of the
+sequencer's ``passes`` gate, the equivalence with the ungated RTL ended
+without an answer (exit 2), which fails that check but gives no
+counterexample.
+
+Left out: the enables' setup at the gates and the hold margin that a gate's
+clock delay takes from ungated registers were checked only by the synthesis
+estimate (1 ps of spare time against 3 ps before), not on a layout. The
+crossing check, which reads the final netlist, was not run, so the gated
+source and destination registers of the two held-data crossings are not yet
+checked by it. No power was measured on the gated design.
+
 4. Own Checks
 =============
 
