@@ -369,6 +369,14 @@ sequencer's ``passes`` gate, the equivalence with the ungated RTL ended
 without an answer (exit 2), which fails that check but gives no
 counterexample.
 
+Coverage on the gated RTL is 100% of lines and 96.9% of branches, against
+99.1% before. The drop is the hold arm of each gated block that keeps its
+conditions (twelve arms, such as ``else if (tune_step)``), which is no
+longer reached because the gate is closed whenever no condition holds. The
+mutant draw on the gated RTL caught 28 of 30 and 19 of 20 in control logic.
+Besides mutant 100, the survivors are an inverted ``clock_hold`` term and an
+inverted clock pin, both in the macro clock gates of section 3.6.
+
 Left out: the enables' setup at the gates and the hold margin that a gate's
 clock delay takes from ungated registers were checked only by the synthesis
 estimate (1 ps of spare time against 3 ps before), not on a layout. The
