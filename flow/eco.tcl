@@ -115,7 +115,17 @@ repair_design
 if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
+
+# The macro clocks arrive after the registers' (a gate and up to 90 um of
+# channel wire), so writes into a macro hold least. Their hold gets a margin
+# of its own, as a clock uncertainty on the macro clock pins for this repair.
+set macro_clock_pins [get_pins -quiet *u_macro/clk]
+if {[llength $macro_clock_pins] != 17} {
+    error "eco.tcl: [llength $macro_clock_pins] macro clock pins found, 17 expected"
+}
+set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_MARGIN) $macro_clock_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+unset_clock_uncertainty -hold $macro_clock_pins
 
 # Cells that were there before stay where they are, so that only new and
 # resized cells are legalized.

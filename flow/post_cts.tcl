@@ -233,6 +233,9 @@ foreach parked $::parked_macro_gates {
     }
     lassign $chosen distance x y orient
 
+    # The gate is fed from the input net of the nearest leaf, one level
+    # above the registers. Feeding it from higher levels brought the far
+    # macros nearer the mean, but the stubs slowed every branch below.
     set feed [[[nearest_leaf $leaves $x $y] findITerm A] getNet]
     $gate swapMaster $gate_master
     [$gate findITerm CLK] connect $feed
@@ -249,68 +252,6 @@ foreach parked $::parked_macro_gates {
         [expr {double($distance) / $units}]]
 }
 detailed_placement
-
-# ----------------------------------------------------------------------------
-# Macro clock arrival
-# ----------------------------------------------------------------------------
-
-# A macro whose clock pin lies deep in a channel gets its clock late by the
-# channel wire. Its gate then moves up the tree, one level a round, until
-# it arrives within MACRO_CLOCK_LATE ps of the registers' mean.
-proc mean_register_arrival {} {
-    set sum   0.0
-    set count 0
-    foreach pin [all_registers -rise_clock $::env(MACRO_CLOCK_PORT) -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] is_macro]} {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival]} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$sum / $count}]
-}
-
-for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set target [expr {[mean_register_arrival] + $::env(MACRO_CLOCK_LATE)}]
-    set moved 0
-    foreach gate_name $gate_names {
-        set buffer  [$block findInst $gate_name]
-        set output  [[$buffer findITerm GCLK] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                set macro_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-        set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
-        if {$arrival <= $target} {
-            continue
-        }
-        set feed [[$buffer findITerm CLK] getNet]
-        set upstream ""
-        foreach iterm [$feed getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                set upstream [[[$iterm getInst] findITerm A] getNet]
-            }
-        }
-        if {$upstream eq "" || $upstream eq "NULL"} {
-            continue
-        }
-        $buffer setDoNotTouch 0
-        [$buffer findITerm CLK] disconnect
-        [$buffer findITerm CLK] connect $upstream
-        $buffer setDoNotTouch 1
-        incr moved
-        puts [format "post_cts.tcl: %-44s %7.1f ps against %7.1f, fed from %s" \
-            $macro_pin $arrival $target [$upstream getName]]
-    }
-    if {$moved == 0} {
-        break
-    }
-}
 
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree
