@@ -136,6 +136,7 @@ export CTS_MAX_SKEW           = 25
 export CTS_MAX_SLEW           = 45
 export MACRO_CLOCK_GATE       = ICGx5_ASAP7_75t_L
 export MACRO_GATE_RAIL_SPACE  = 20
+export MACRO_GATES_PER_NET    = 2
 
 # Port budgets follow the tree, so the constraints are read again once it
 # stands, and timing is repaired then (post_cts.tcl).
@@ -169,18 +170,19 @@ export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/notch_clearance.tcl
 # Margins of the timing repair on the routed database (flow/eco.tcl), in ps.
 # Hold is mended only where it misses on extracted parasitics, since a 10 ps
 # margin padded 2,344 paths that sign-off passes. Writes into the macros,
-# whose clocks arrive up to 80 ps after the registers', keep a hold margin
-# of ECO_MACRO_HOLD_MARGIN. Setup is mended on the paths under 40 ps. With
-# 30 ps, a read from an L5 snapshot macro came out at 26.8 ps in sign-off.
-export ECO_SETUP_MARGIN       = 40
-export ECO_HOLD_MARGIN        = 0
-export ECO_MACRO_HOLD_MARGIN  = 10
+# whose clocks arrive up to 80 ps after the registers', keep 14 ps of hold
+# beyond the clock's 8 ps of hold uncertainty. Setup is mended on the paths
+# under 40 ps. With 30 ps, a read from an L5 snapshot macro came out at
+# 26.8 ps in sign-off.
+export ECO_SETUP_MARGIN           = 40
+export ECO_HOLD_MARGIN            = 0
+export ECO_MACRO_HOLD_UNCERTAINTY = 22
 
 # Hold buffers come out of paths under ECO_TRIM_SETUP ps of setup slack
 # while ECO_TRIM_HOLD ps of hold slack stays, which leaves room for the
 # extraction and for a top's flat timing.
-export ECO_TRIM_SETUP         = 30
-export ECO_TRIM_HOLD          = 20
+export ECO_TRIM_SETUP             = 30
+export ECO_TRIM_HOLD              = 20
 
 # ----------------------------------------------------------------------------
 # Finishing

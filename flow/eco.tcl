@@ -119,13 +119,18 @@ if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
 # The macro clocks arrive after the registers' (a gate and up to 90 um of
 # channel wire), so writes into a macro hold least. Their hold gets a margin
 # of its own, as a clock uncertainty on the macro clock pins for this repair.
+# A pin's uncertainty replaces the clock's, so the value holds both.
 set macro_clock_pins [get_pins -quiet *u_macro/clk]
 if {[llength $macro_clock_pins] != 17} {
     error "eco.tcl: [llength $macro_clock_pins] macro clock pins found, 17 expected"
 }
-set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_MARGIN) $macro_clock_pins
+set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 unset_clock_uncertainty -hold $macro_clock_pins
+
+# Hold buffers on the long capture write wires broke the slew limit at SS,
+# so the design rules are mended once more.
+repair_design
 
 # Cells that were there before stay where they are, so that only new and
 # resized cells are legalized.

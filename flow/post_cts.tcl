@@ -193,6 +193,7 @@ proc shares_rail {placed x y row_h rail_space} {
 }
 
 set placed_gates {}
+set fed_nets     [dict create]
 set gate_names {}
 foreach parked $::parked_macro_gates {
     lassign $parked inst_name gate_name net_name
@@ -235,8 +236,21 @@ foreach parked $::parked_macro_gates {
 
     # The gate is fed from the input net of the nearest leaf, one level
     # above the registers. Feeding it from higher levels brought the far
-    # macros nearer the mean, but the stubs slowed every branch below.
-    set feed [[[nearest_leaf $leaves $x $y] findITerm A] getNet]
+    # macros nearer the mean, but the stubs slowed every branch below. A net
+    # feeds MACRO_GATES_PER_NET gates at most, because four gates on one net
+    # slowed the leaves below it, which clock the peak list's port registers.
+    set free_leaves {}
+    foreach leaf $leaves {
+        set leaf_input [[[$leaf findITerm A] getNet] getName]
+        if {![dict exists $fed_nets $leaf_input] || [dict get $fed_nets $leaf_input] < $::env(MACRO_GATES_PER_NET)} {
+            lappend free_leaves $leaf
+        }
+    }
+    if {[llength $free_leaves] == 0} {
+        error "post_cts.tcl: no leaf input net left for the clock gate of $inst_name"
+    }
+    set feed [[[nearest_leaf $free_leaves $x $y] findITerm A] getNet]
+    dict incr fed_nets [$feed getName]
     $gate swapMaster $gate_master
     [$gate findITerm CLK] connect $feed
     $gate setOrient $orient
