@@ -7,6 +7,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_input.odb 6_eco_input.sdc
 set_propagated_clock [all_clocks]
 
+# Each stage sets the flow's dont-use list itself, and a database does not
+# keep it. Without it the hold repair took HB1xp67, whose weak drive broke
+# the slew limit on the capture write wires.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -128,8 +133,8 @@ set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 unset_clock_uncertainty -hold $macro_clock_pins
 
-# Hold buffers on the long capture write wires broke the slew limit at SS,
-# so the design rules are mended once more.
+# The hold buffers drive long capture write wires, so the design rules are
+# mended once more.
 repair_design
 
 # Cells that were there before stay where they are, so that only new and
