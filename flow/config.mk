@@ -178,6 +178,9 @@ export ECO_SETUP_MARGIN           = 40
 export ECO_HOLD_MARGIN            = 0
 export ECO_MACRO_HOLD_UNCERTAINTY = 22
 
+# Percent of the slew limit kept in hand by the last design rule repair
+export ECO_SLEW_MARGIN            = 15
+
 # Hold buffers come out of paths under ECO_TRIM_SETUP ps of setup slack
 # while ECO_TRIM_HOLD ps of hold slack stays, which leaves room for the
 # extraction and for a top's flat timing.

@@ -133,9 +133,11 @@ set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 unset_clock_uncertainty -hold $macro_clock_pins
 
-# The hold buffers drive long capture write wires, so the design rules are
-# mended once more.
-repair_design
+# The design rules are mended once more after the hold buffers, with a
+# slew margin. The extraction read the scan enable's branches and some hold
+# buffers' inputs up to 7.5% over the slew limit where the estimate passed
+# them.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # Cells that were there before stay where they are, so that only new and
 # resized cells are legalized.
