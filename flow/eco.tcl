@@ -134,10 +134,14 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 unset_clock_uncertainty -hold $macro_clock_pins
 
 # The design rules are mended once more after the hold buffers, with a
-# slew margin. The extraction read the scan enable's branches and some hold
-# buffers' inputs up to 7.5% over the slew limit where the estimate passed
-# them.
+# slew margin, because extraction read some hold buffers' inputs over the
+# slew limit where the estimate had passed them.
+# The function constraints hold the scan enable at 0, and the repair leaves
+# constant nets alone, so the case is lifted around it. A branch of the scan
+# enable reached 0.328 ns at SS against the limit of 0.32 ns.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 
 # Cells that were there before stay where they are, so that only new and
 # resized cells are legalized.
