@@ -406,8 +406,8 @@ its resolution.
 Release 1.2 has a power goal of 75 mW at TT on the workload (specification,
 section 1). The measures of run record 15 that are built, and the changes
 to the layout recipe that the first 1.2 layout E18 called for, are listed
-below. Their results are in run record 16, apart from the register group
-gates of DR-31, which Verification, section 3.8, lists with their checks.
+below. Their results are in run records 16 and 17, and Verification,
+section 3.7, lists the register group gates of DR-31 with their checks.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +455,20 @@ gates of DR-31, which Verification, section 3.8, lists with their checks.
        the nearest leaf that drives registers after it, so no leaf can
        drive spare flops alone, whatever the netlist.
      - the spare check's wiring item on each new layout
+   * - DR-30
+     - The lane accumulators sit behind group gates open in 96% of the
+       cycles, while bits 7 to 21 of each word change in 7% or less of them
+       (run record 15, plan 1, about 9.5 mW).
+     - medium
+     - Not in release 1.2. A trial put bits 21:7 of each word on a gate of
+       their own, opened by the stall or a carry into bit 7, and a k-induction
+       proof showed the gated lane equal to the whole-word lane in every
+       cycle, failing on two wrong enables (tag ``lane-gates-trial``). The
+       424 gated clocks took the bench's runs on the RTL from 33 s to 252 s
+       together, which the gate-level and mutant checks repeat many times,
+       and the stall became the critical path of synthesis at 0.5 ps. It
+       was taken out before layout (run record 17).
+     - run record 17, section 2
    * - DR-31
      - A clock gate on a register group that is reset in the same block must
        open for the reset. The station's setup gate opened on
@@ -473,3 +487,15 @@ gates of DR-31, which Verification, section 3.8, lists with their checks.
      - fault ``ring_setup_gate_no_reset`` (fails ``ring``); the locked bench
        on the RTL (16 of 16 runs, 82,266 cycles a pass); equivalence of the
        netlist with the RTL before the gates; the reset check
+   * - DR-32
+     - In F14 the macro clock step moved gates whose macros arrived late up
+       to three levels of the tree. Their stubs to the upper nets, up to
+       90 µm long, put the sequencer's branch 45 ps late: core skew 66.3 ps
+       and port skew 39.6 ps at SS.
+     - high
+     - Each gate stays on the input net of its nearest leaf. The far L5
+       snapshot macros then take their clock up to 80 ps after the
+       registers, so the ECO keeps 10 ps of hold on writes into the macros
+       and mends setup under 40 ps.
+     - sign-off's ``clocks`` and ``slack`` checks and the own skew check on
+       the release layout and on the revision 1.3 build (run record 17)

@@ -798,18 +798,24 @@ Periods and uncertainties are those of section 2.
 =============  =====================================================  ===========
 Clock          Sinks                                                  Skew
 =============  =====================================================  ===========
-``clk_core``   every core register, 42 clock gates, the clock pins    60 ps
-               of the 17 macros
-``clk_ring``   the ring station, the setup and status registers and
-               the synchronizers into ``clk_ring``
+``clk_core``   every core register, 59 register clock gates and the   60 ps
+               17 macro clock gates, whose outputs clock the macros
+``clk_ring``   the ring station, its two clock gates, the setup and
+               status registers and the synchronizers into ``clk_ring``
 =============  =====================================================  ===========
 
 The skew limit holds across all core flops, the lanes included, because skew
 between the broadcast registers, the stall register and the accumulators
-counts against sections 5.4 and 5.5. The macro clock pins are taken off the
-clock before the tree is built and hung on register leaves afterwards. A
-separate macro tree would arrive much earlier than the register tree and
-cost hold buffers on every macro input. The port budgets are counted from
+counts against sections 5.4 and 5.5. The macro clock gates are taken off the
+clock before the tree is built, because a separate macro tree would arrive
+much earlier than the register tree and cost hold buffers on every macro
+input. Afterwards each gate is placed beside its macro and fed from the
+input net of its nearest leaf, one level above the registers. The L5
+snapshot macros' clock pins lie 41 to 92 µm from the nearest row, so their
+clocks arrive up to 80 ps after the mean register arrival at SS, and the
+ECO repairs hold on writes into the macros with a 10 ps margin. Gates fed
+from higher levels of the tree arrived earlier, but their stubs slowed the
+branches below them by up to 45 ps. The port budgets are counted from
 the mean clock arrival at the registers, so the constraints are read again
 once the tree stands. Hold is repaired at the fast corner, and the macro
 inputs need about 50 ps of hold.

@@ -268,7 +268,7 @@ shift check does not shift through the macros, which hold no scan cells,
 so the gate's test enable is covered only by structure (the ``scan_en``
 connection) and not by a run.
 
-3.8 Register Group Gates
+3.7 Register Group Gates
 ------------------------
 
 Register groups of 8 bits or more that take a new value in fewer than a
@@ -635,3 +635,12 @@ The following is open, weak or estimated.
   the cells' pins and extracts no device, and the SRAMs are black boxes.
 * The metal-only rehearsal (run record 13) runs sign-off's ``frozen`` and
   ``routing`` checks on the changed layout, not the full sign-off.
+* The lane upper-bit gates of design review DR-30 are not in release 1.2.
+  Their proof and faults stay with the trial (tag ``lane-gates-trial``),
+  and the release has no test of them.
+* The clocks of the far L5 snapshot macros arrive up to 80 ps after the
+  mean register arrival at SS. Their read setup and write hold rest on
+  sign-off's timing, and no bench run with delays checks them.
+* The register group gates were judged by the workload run for their load
+  share. A gate that opens more often than needed costs power only, and no
+  test measures how often each gate opens.
