@@ -29,7 +29,8 @@ The figures of this document come from run F11, a full ``make signoff``
 from a fresh clone at commit 6c7e470, which built the final layout E17. It
 contains the full sign-off run on that layout, the project's own checks on
 the same layout and, as its last step, ``make handoff``, which wrote and
-checked the views of section 9.
+checked the views of section 9. Section 4.4 describes what the clock gates
+of revision 1.2, which is not yet released, change for the chip.
 
 2. Outline
 ==========
@@ -192,6 +193,22 @@ Port kind      Assumed by the constraints
 input          driven by ``BUFx4_ASAP7_75t_L``
 output         loaded by 4 fF
 =============  ==========================================
+
+4.4 Clock Gates
+---------------
+
+Revision 1.2 clocks each of the 17 SRAM macros through a clock gate of its
+own, open only in the macro's access cycles, and 19 register groups that
+load in under a quarter of the cycles through gates in their units. The
+block holds 78 clock gates, 76 on ``clk_core`` and 2 on ``clk_ring``. The
+gates change nothing at the ports: the pins, the port budgets, the clock
+ports' loads, the resets and the scan pins are as in release 1.1, and no
+port waits for a gate. Every gate's test enable is ``scan_en``, so in shift
+mode every register and macro is clocked, and in function ``scan_en`` must
+be held at 0 as before. Inside the block, the clocks of the L5 snapshot
+macros farthest from a row arrive up to 80 ps after the mean register
+arrival at SS. The block's own sign-off times them, and they are not seen
+at the ports.
 
 5. Resets
 =========

@@ -8,34 +8,110 @@
 Amphibole-ACQ: Release Notes
 ==================================
 
-1. Revision 1.2, in Progress
-============================
+1. Revision 1.2, Not Yet Released
+=================================
 
-Release 1.1 (tag ``v1.1``, run F11 at commit 6c7e470) stays the released
-design. Revision 1.2 will recover power and margin of the static drop on a
-new base layout. Its first part is in this repository and is listed below.
-It is not signed off as a release, and no layout recipe has changed for it.
+1.1 State
+---------
 
-====================================  =====================================================
-Change                                State
-====================================  =====================================================
-``REV`` reads 0x00000102 (design      in the RTL; the netlist is equivalent to the 1.1 RTL
-review DR-22)                         outside ``REV``, and the bench takes the expected
-                                      ``ID`` and ``REV`` from each run's plusargs
-exact reset bounds in the interface   documents and the ``core_reset`` run (DR-23)
-abort's clearing dump as long as a    in the RTL; no change at ``LANES`` 192 (DR-24)
-start's
-one rule for a request cut short by   documents, a comment and the ``ring_reset`` run
-a ring reset                          (DR-25)
-``STATUS`` fields in a core reset     documents and the ``core_reset`` run (DR-26)
-power and drop of layout E17          measured, with a plan of measures (run record 15)
-layout of the 1.2 RTL, E18            built with the 1.1 recipe by run F13 (run record 14)
-a clock gate on each macro clock      in the RTL (DR-27); power 64.169 mW at TT in run F14
-                                      against the goal of 75 mW (run record 16)
-macro clock gates placed by the       in the recipe (DR-28, DR-29); F14 fails sign-off's port
-recipe, spare flops on register       skew (39.6 ps against 33.9 ps) and the own core skew
-leaves                                check (66.3 ps at SS)
-====================================  =====================================================
+Amphibole-ACQ 1.2 is release 1.1 with its power cut from 131.4 mW to
+about 64 mW at TT on the workload, against the goal of 75 mW, on a new base
+layout whose static drop and skew no longer depend on where legalization
+puts a macro clock buffer. Its function, ports, pins, outline, port budgets
+and power grid are those of release 1.1, and ``REV`` reads 0x00000102.
+
+Revision 1.2 is not released. Its release run F19, ``make signoff
+SIGNOFF_ARGS=--record`` from a fresh clone at commit 6263494, had passed 22
+of sign-off's checks with none failed when these notes were written, and
+its gate-level runs, mutants, faults, drop, power, DRC, own checks and
+hand-off views had not ended. Release 1.1 (tag ``v1.1``) stays the
+released design, and no ``v1.2`` tag is set.
+
+1.2 Changes
+-----------
+
+The changes against release 1.1 are listed below.
+
+=================================  ==========================================================
+Change                             Reason
+=================================  ==========================================================
+``REV`` reads 0x00000102           revision 1.2 of the block (design review DR-22)
+exact reset bounds, an abort's     four points of a reading of the 1.1 RTL against the
+clearing dump as long as a         interface document (DR-23 to DR-26); no change at
+start's, one rule for a request    ``LANES`` = 192
+cut short by a ring reset,
+``STATUS`` in a core reset
+a clock gate on each of the 17     the macro clock pins drew 67.45 mW at every edge, while
+macro clocks, open in the access   each macro is accessed in 0.09 to 0.67% of the cycles
+cycles, in reset and in scan       (DR-27, run records 15 and 16)
+shift
+clock gates on 19 idle register    513 register bits that load in under a quarter of the
+groups                             cycles (DR-31, Verification, section 3.7)
+macro clock gates placed by the    the drop of release 1.1 was set by two buffers that
+recipe, FIRM, under an M5 strap    legalization put on one rail line (DR-28)
+pair on rail lines of their own
+spare flops hung on the nearest    E18 gave two leaves to spare flops alone (DR-29)
+register leaf after the tree
+each macro clock gate on its       gates moved up the tree slowed the branches below them,
+nearest leaf's input net, two a    and four on one net made port registers late (DR-32,
+net at most                        run record 17)
+ECO: the flow's dont-use list,     macro writes hold least because the far macro clocks
+14 ps of hold kept on macro        arrive late; HB1xp67 hold buffers and the scan enable's
+writes, setup mended under 40 ps,  branches broke the slew limit (run record 17)
+a slew margin of 15%
+=================================  ==========================================================
+
+The lane upper-bit gates of the plan of run record 15 (DR-30) are not in
+this release. A trial built and proved them, but the 424 gated clocks made
+the bench's runs 7.6 times as long and the stall the critical path of
+synthesis (run record 17).
+
+1.3 Targets and Results
+-----------------------
+
+The targets of the specification are listed below with the figures of the
+release run F19 where it gave them, and of run F14 (run record 16) for
+power and drop.
+
+=========================  ======================  =================================  ======
+Target                     Limit                   Measured                           Run
+=========================  ======================  =================================  ======
+setup at SS, ``clk_core``  slack ≥ 0, and not      +44.4 ps (1.1: +25.6 ps)           F19
+                           under 1.1's
+hold at FF, both clocks    slack ≥ 0, and not      +8.7 ps (1.1: +8.3 ps)             F19
+                           under 1.1's
+scan shift at 100 MHz      slack ≥ 0               setup +468 ps, hold +8.7 ps        F19
+port budgets and clocks    sign-off ``clocks``     16 of 16 items passed              F19
+pass interval              ≤ 82,500 cycles         82,266 cycles                      F19
+power on the workload      ≤ 75 mW at TT           64.169 mW                          F14
+static drop                ≤ 3% a rail, target     VDD 1.32%, VSS 1.64%               F14
+                           2.0%
+metal-only change          base layers unchanged   0 cells added, moved, removed or   M2
+                                                   resized, 4 nets rerouted
+=========================  ======================  =================================  ======
+
+1.4 Hand-off Manifest
+---------------------
+
+No hand-off views of revision 1.2 were written from a signed-off run.
+Those of release 1.1 are listed in section 2.4.
+
+1.5 Open Items
+--------------
+
+The following is open in revision 1.2.
+
+* The release run F19 had not ended, so revision 1.2 has no ``SIGNOFF
+  PASS``, no hand-off views, no ``signoff lock`` result and no power study
+  of its base layout.
+* The revision 1.3 builds, with one ``REV`` bit flipped, missed setup on
+  reads from the far L5 snapshot macros and the slew limit on a few pins,
+  although they passed ``clocks`` and the own skew and spare checks (run
+  record 17, section 7). The recipe does not yet hold the far macro clocks
+  when the netlist changes.
+* The lane upper-bit gates (design review DR-30) are not in this revision.
+* The far L5 snapshot macros take their clock up to 80 ps after the
+  registers (design review DR-32).
 
 2. Release 1.1
 ==============
