@@ -230,3 +230,68 @@ wires. Balancing the far macro clocks without slowing the register tree,
 for instance a gate fed from a dedicated early branch, is the open item.
 E32 was built before commit 6263494, whose ECO changes only the last design
 rule repair.
+
+8. Run F19
+==========
+
+F19 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone at commit
+6263494, with ``build/`` empty at its start. Synthesis took 15 s, the flow
+404 s and the ECO 58 s. The ECO inserted 300 hold buffers and left setup
+at +38.7 ps and hold at +9.0 ps on its own extraction. The sign-off checks
+that had ended when this record was written all passed:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 430 s
+   PASS  slack        36 of 36 items passed, 447 s
+   PASS  crossings    8 of 8 items passed, 475 s
+   PASS  lvs          7 of 7 items passed, 572 s
+   PASS  clocks       16 of 16 items passed, 914 s
+   PASS  bench        16 of 16 items passed, 1634 s
+   PASS  rtl          6 of 6 items passed, 1793 s
+   PASS  coverage     4 of 4 items passed, 1930 s
+   PASS  routing      6 of 6 items passed, 2137 s
+   PASS  macros       19 of 19 items passed, 2591 s
+
+``lock``, ``placement``, ``size``, ``structure``, ``grid``, ``design``,
+``equiv``, ``parasitics``, ``corners``, ``exceptions``, ``constrained``
+and ``sdc`` passed too. The worst paths of sign-off's reports are listed
+below with release 1.1's margins.
+
+==========================  =================  ================  =====================================
+Figure                      Release 1.1 (F11)  F19               Worst path in F19
+==========================  =================  ================  =====================================
+setup at SS, ``clk_core``   +25.6 ps           +44.4 ps          ``u_combine.select_x_q[1]`` to
+                                                                 ``u_combine.y_q[13]``
+hold at FF                  +8.3 ps            +8.7 ps           lane 78 to lane 77 in the chain shift
+setup at SS, ``clk_ring``   +1,216 ps          +1,300 ps         into ``u_ring.ring_out_frame[22]``
+shift setup at SS           +315 ps            +468 ps           ``u_cdc`` core reset echo
+==========================  =================  ================  =====================================
+
+9. Metal-Only Rehearsal M2
+==========================
+
+``make rehearsal`` on F19's final database flipped ``REV`` bit 0 (0x0102
+to 0x0103) and put the spare buffer ``spare_38_buf4_0``, 11.5 µm from the
+driver, in series with one load of a ``clk_ring`` net.
+
+::
+
+   REHEARSAL frozen figures: cells_added 0, cells_moved 0, cells_removed 0,
+       cells_resized 0, nets_rerouted 4
+   REHEARSAL PASS frozen pass, routing pass (0 router markers, sign-off
+       PARTIAL, 700 s)
+
+10. Not Done
+============
+
+The gate-level runs, mutants, faults, drop, power, DRC and goals checks of
+F19, its own checks and hand-off views, ``signoff lock``, and the power
+study of the 1.2 base layout (the measured saving of each measure by class
+and unit, and the ten worst drop points of each rail) had not ended when
+this record was written. The power figure of the gated design is F14's,
+64.169 mW at TT against the 131.373 mW of release 1.1 (run record 16), a
+saving of 67.2 mW against the plan's estimate of up to 67.2 mW for the
+macro clock gates (plan 3) and 0.9 mW for the register group gates (plan
+2), which F14 did not have. The register group gates' saving was not
+measured.
