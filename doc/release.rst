@@ -20,12 +20,12 @@ layout whose static drop and skew no longer depend on where legalization
 puts a macro clock buffer. Its function, ports, pins, outline, port budgets
 and power grid are those of release 1.1, and ``REV`` reads 0x00000102.
 
-Revision 1.2 is not released. Its release run F19, ``make signoff
-SIGNOFF_ARGS=--record`` from a fresh clone at commit 6263494, had passed 22
-of sign-off's checks with none failed when these notes were written, and
-its gate-level runs, mutants, faults, drop, power, DRC, own checks and
-hand-off views had not ended. Release 1.1 (tag ``v1.1``) stays the
-released design, and no ``v1.2`` tag is set.
+Its release run F19, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
+clone at commit 6263494, gave ``SIGNOFF PASS`` with the power, throughput
+and outline goals, at 63.036 mW. Its own checks after the clock skew check
+and its hand-off views had not ended when these notes were written, so
+revision 1.2 is not tagged, and release 1.1 (tag ``v1.1``) stays the
+released design.
 
 1.2 Changes
 -----------
@@ -70,8 +70,7 @@ synthesis (run record 17).
 -----------------------
 
 The targets of the specification are listed below with the figures of the
-release run F19 where it gave them, and of run F14 (run record 16) for
-power and drop.
+release run F19.
 
 =========================  ======================  =================================  ======
 Target                     Limit                   Measured                           Run
@@ -83,8 +82,8 @@ hold at FF, both clocks    slack ≥ 0, and not      +8.7 ps (1.1: +8.3 ps)     
 scan shift at 100 MHz      slack ≥ 0               setup +468 ps, hold +8.7 ps        F19
 port budgets and clocks    sign-off ``clocks``     16 of 16 items passed              F19
 pass interval              ≤ 82,500 cycles         82,266 cycles                      F19
-power on the workload      ≤ 75 mW at TT           64.169 mW                          F14
-static drop                ≤ 3% a rail, target     VDD 1.32%, VSS 1.64%               F14
+power on the workload      ≤ 75 mW at TT           63.036 mW (1.1: 131.373 mW)        F19
+static drop                ≤ 3% a rail, target     VDD 1.42%, VSS 1.59%               F19
                            2.0%
 metal-only change          base layers unchanged   0 cells added, moved, removed or   M2
                                                    resized, 4 nets rerouted
@@ -101,9 +100,9 @@ Those of release 1.1 are listed in section 2.4.
 
 The following is open in revision 1.2.
 
-* The release run F19 had not ended, so revision 1.2 has no ``SIGNOFF
-  PASS``, no hand-off views, no ``signoff lock`` result and no power study
-  of its base layout.
+* F19's own checks after the clock skew check, its hand-off views,
+  ``signoff lock`` and the power study of the 1.2 base layout had not
+  ended when these notes were written.
 * The revision 1.3 builds, with one ``REV`` bit flipped, missed setup on
   reads from the far L5 snapshot macros and the slew limit on a few pins,
   although they passed ``clocks`` and the own skew and spare checks (run

@@ -237,8 +237,8 @@ rule repair.
 F19 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone at commit
 6263494, with ``build/`` empty at its start. Synthesis took 15 s, the flow
 404 s and the ECO 58 s. The ECO inserted 300 hold buffers and left setup
-at +38.7 ps and hold at +9.0 ps on its own extraction. The sign-off checks
-that had ended when this record was written all passed:
+at +38.7 ps and hold at +9.0 ps on its own extraction. Sign-off gave
+``SIGNOFF PASS`` with 29 checks passed, among them:
 
 ::
 
@@ -252,6 +252,19 @@ that had ended when this record was written all passed:
    PASS  coverage     4 of 4 items passed, 1930 s
    PASS  routing      6 of 6 items passed, 2137 s
    PASS  macros       19 of 19 items passed, 2591 s
+   PASS  gatesim      24 of 24 items passed, 2957 s
+   PASS  drc          3 of 3 items passed, 3123 s
+   PASS  power        4 of 4 items passed, 3198 s
+   PASS  mutants      2 of 2 items passed, 3223 s
+   PASS  ir           2 of 2 items passed, 3464 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       14 of 14 items passed, 33 s
+   figures: bench_pass_cycles=82266 synth_cells=75045 power_mw=63.036
+       setup_slack_ns=0.044442 hold_slack_ns=0.008659
+   SIGNOFF PASS amphibole_acq: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, record
+   CLOCK_SKEW PASS SS skew 40.3 ps over 15083 clk_core flops, lane skew
+       23.8 ps | FF skew 29.1 ps, lane skew 20.1 ps
 
 ``lock``, ``placement``, ``size``, ``structure``, ``grid``, ``design``,
 ``equiv``, ``parasitics``, ``corners``, ``exceptions``, ``constrained``
@@ -285,13 +298,15 @@ driver, in series with one load of a ``clk_ring`` net.
 10. Not Done
 ============
 
-The gate-level runs, mutants, faults, drop, power, DRC and goals checks of
-F19, its own checks and hand-off views, ``signoff lock``, and the power
-study of the 1.2 base layout (the measured saving of each measure by class
-and unit, and the ten worst drop points of each rail) had not ended when
-this record was written. The power figure of the gated design is F14's,
-64.169 mW at TT against the 131.373 mW of release 1.1 (run record 16), a
-saving of 67.2 mW against the plan's estimate of up to 67.2 mW for the
-macro clock gates (plan 3) and 0.9 mW for the register group gates (plan
-2), which F14 did not have. The register group gates' saving was not
-measured.
+F19's own checks after the clock skew check, its hand-off views and
+manifest, ``signoff lock``, and the power study of the 1.2 base layout (the
+measured saving of each measure by class and unit, and the ten worst drop
+points of each rail) had not ended when this record was written. Sign-off
+measured 63.036 mW at TT against the 131.373 mW of release 1.1, a saving of
+68.3 mW, against the plan's estimates of up to 67.2 mW for the macro clock
+gates (plan 3) and 0.9 mW for the register group gates (plan 2). F14,
+without the register group gates, measured 64.169 mW, so those gates and
+the new layout together saved 1.1 mW; the share of each was not measured.
+The worst drop points from sign-off's logs are 9.97 mV on VDD (1.42%) and
+11.1 mV on VSS (1.59%), both under the 2.0% target, so plan 9 was not
+needed.
