@@ -22,8 +22,8 @@ and power grid are those of release 1.1, and ``REV`` reads 0x00000102.
 
 Its release run F19, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
 clone at commit 6263494, gave ``SIGNOFF PASS`` with the power, throughput
-and outline goals, at 63.036 mW. Its own checks after the clock skew check
-and its hand-off views had not ended when these notes were written, so
+and outline goals, at 63.036 mW, and every own check passed. ``signoff lock`` passed. Its
+hand-off views had not ended when these notes were written, so
 revision 1.2 is not tagged, and release 1.1 (tag ``v1.1``) stays the
 released design.
 
@@ -100,8 +100,7 @@ Those of release 1.1 are listed in section 2.4.
 
 The following is open in revision 1.2.
 
-* F19's own checks after the clock skew check, its hand-off views,
-  ``signoff lock`` and the power study of the 1.2 base layout had not
+* F19's hand-off views and the power study of the 1.2 base layout had not
   ended when these notes were written.
 * The revision 1.3 builds, with one ``REV`` bit flipped, missed setup on
   reads from the far L5 snapshot macros and the slew limit on a few pins,
