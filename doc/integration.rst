@@ -30,7 +30,8 @@ from a fresh clone at commit 6c7e470, which built the final layout E17. It
 contains the full sign-off run on that layout, the project's own checks on
 the same layout and, as its last step, ``make handoff``, which wrote and
 checked the views of section 9. Section 4.4 describes what the clock gates
-of revision 1.2, which is not yet released, change for the chip.
+of release 1.2 change for the chip. The other figures are those of
+release 1.1 and were not all measured again on release 1.2.
 
 2. Outline
 ==========
@@ -197,7 +198,7 @@ output         loaded by 4 fF
 4.4 Clock Gates
 ---------------
 
-Revision 1.2 clocks each of the 17 SRAM macros through a clock gate of its
+Release 1.2 clocks each of the 17 SRAM macros through a clock gate of its
 own, open only in the macro's access cycles, and 19 register groups that
 load in under a quarter of the cycles through gates in their units. The
 block holds 78 clock gates, 76 on ``clk_core`` and 2 on ``clk_ring``. The

@@ -8,11 +8,11 @@
 Amphibole-ACQ: Release Notes
 ==================================
 
-1. Revision 1.2, Not Yet Released
-=================================
+1. Release 1.2
+==============
 
-1.1 State
----------
+1.1 Release
+-----------
 
 Amphibole-ACQ 1.2 is release 1.1 with its power cut from 131.4 mW to
 about 64 mW at TT on the workload, against the goal of 75 mW, on a new base
@@ -22,10 +22,10 @@ and power grid are those of release 1.1, and ``REV`` reads 0x00000102.
 
 Its release run F19, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
 clone at commit 6263494, gave ``SIGNOFF PASS`` with the power, throughput
-and outline goals, at 63.036 mW, and every own check passed. ``signoff lock`` passed. Its
-hand-off views had not ended when these notes were written, so
-revision 1.2 is not tagged, and release 1.1 (tag ``v1.1``) stays the
-released design.
+and outline goals, at 63.036 mW. Every own check passed, ``signoff lock`` passed, and the run
+wrote and read back the hand-off views from the database that it signed
+off. The commits after 6263494 change documents and records only, and the
+release is tagged ``v1.2``. Release 1.1 stays buildable from tag ``v1.1``.
 
 1.2 Changes
 -----------
@@ -92,16 +92,32 @@ metal-only change          base layers unchanged   0 cells added, moved, removed
 1.4 Hand-off Manifest
 ---------------------
 
-No hand-off views of revision 1.2 were written from a signed-off run.
-Those of release 1.1 are listed in section 2.4.
+The views below were written by run F19 into ``build/handoff/`` from the
+database that it signed off, with the SHA-256 that its ``MANIFEST`` gives.
+The manifest records the verdict ``SIGNOFF PASS``, ``ABSTRACT PASS`` and
+``MODEL PASS`` (52 port slacks of the models within 3 ps of the block).
+
+==============================  ================  ============================================
+File                            Bytes             SHA-256, first 16 digits
+==============================  ================  ============================================
+``amphibole_acq.gds``           114,830,908       d7a9466a4b9f9a82
+``amphibole_acq.lef``           5,851,799         05439d273fec9d2f
+``amphibole_acq.v``             11,402,126        9450d12b56025e42
+``amphibole_acq.sdc``           88,678            fb2c70b9506fca45
+``amphibole_acq_slow.lib``      470,861           ca9dce9191a7e8d2
+``amphibole_acq_fast.lib``      482,627           ff44bbfbf138efe2
+``amphibole_acq_slow.spef``     136,946,568       f6e5aca566f89f53
+``amphibole_acq_fast.spef``     136,946,568       f6e5aca566f89f53
+``amphibole_acq.pins``          1,174             31043c7785ef162c
+==============================  ================  ============================================
 
 1.5 Open Items
 --------------
 
 The following is open in revision 1.2.
 
-* F19's hand-off views and the power study of the 1.2 base layout had not
-  ended when these notes were written.
+* The power study of the 1.2 base layout (saving by class and unit, the
+  ten worst drop points of each rail) was not run.
 * The revision 1.3 builds, with one ``REV`` bit flipped, missed setup on
   reads from the far L5 snapshot macros and the slew limit on a few pins,
   although they passed ``clocks`` and the own skew and spare checks (run

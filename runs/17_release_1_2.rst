@@ -300,10 +300,11 @@ driver, in series with one load of a ``clk_ring`` net.
 
 Every own check of F19 passed (stall slack at SS: setup +87.0 ps, hold
 +46.7 ps; SLVT 6.35% of 87,580 cells; 1,290 spares at 1.50%, farthest
-logic cell 21.2 µm), and ``signoff lock`` passed. F19's hand-off views and
-manifest, and the power study of the 1.2 base layout (the
+logic cell 21.2 µm), and ``signoff lock`` passed. F19's hand-off step
+passed (143 s): ``ABSTRACT PASS`` and ``MODEL PASS``, with the manifest
+giving ``SIGNOFF PASS``. The power study of the 1.2 base layout (the
 measured saving of each measure by class and unit, and the ten worst drop
-points of each rail) had not ended when this record was written. Sign-off
+points of each rail) was not run. Sign-off
 measured 63.036 mW at TT against the 131.373 mW of release 1.1, a saving of
 68.3 mW, against the plan's estimates of up to 67.2 mW for the macro clock
 gates (plan 3) and 0.9 mW for the register group gates (plan 2). F14,
