@@ -138,6 +138,18 @@ export MACRO_CLOCK_GATE       = ICGx5_ASAP7_75t_L
 export MACRO_GATE_RAIL_SPACE  = 20
 export MACRO_GATES_PER_NET    = 2
 
+# Each macro clock gate is fed by a buffer of its own, set down on a
+# register tree net within MACRO_FEED_REACH um that the timer picks
+# (post_cts.tcl): the macro's clock is to arrive MACRO_CLOCK_TARGET ps after
+# the mean register at SS, within MACRO_CLOCK_BAND ps where the nets allow.
+# A gate on a leaf's input net clocked its macro 26 to 190 ps late, which
+# took the reads' setup margin.
+export MACRO_FEED_BUFFER      = BUFx12f_ASAP7_75t_L
+export MACRO_FEED_REACH       = 100
+export MACRO_FEED_ROUNDS      = 5
+export MACRO_CLOCK_TARGET     = 20
+export MACRO_CLOCK_BAND       = 15
+
 # Port budgets follow the tree, so the constraints are read again once it
 # stands, and timing is repaired then (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -157,8 +169,9 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export MIN_CLK_ROUTING_LAYER  = M4
 export TRUNK_LAYERS           = M5-M7
-export PRE_RESIZE_TCL         = $(ROOT_DIR)/tools/trunk_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL   = $(ROOT_DIR)/tools/trunk_layers.tcl
+export TRUNK_LAYERS_TCL       = $(ROOT_DIR)/tools/trunk_layers.tcl
+export PRE_RESIZE_TCL         = $(TRUNK_LAYERS_TCL)
+export PRE_GLOBAL_ROUTE_TCL   = $(TRUNK_LAYERS_TCL)
 
 # The notch's obstruction is cleared in front of the pins on its edges.
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/notch_clearance.tcl

@@ -194,6 +194,8 @@ proc shares_rail {placed x y row_h rail_space} {
 
 set placed_gates {}
 set fed_nets     [dict create]
+set ::gate_leaf  [dict create]
+set ::gate_macro [dict create]
 set gate_names {}
 foreach parked $::parked_macro_gates {
     lassign $parked inst_name gate_name net_name
@@ -234,11 +236,10 @@ foreach parked $::parked_macro_gates {
     }
     lassign $chosen distance x y orient
 
-    # The gate is fed from the input net of the nearest leaf, one level
-    # above the registers. Feeding it from higher levels brought the far
-    # macros nearer the mean, but the stubs slowed every branch below. A net
-    # feeds MACRO_GATES_PER_NET gates at most, because four gates on one net
-    # slowed the leaves below it, which clock the peak list's port registers.
+    # The leaf nearest to the gate, among those whose input net feeds fewer
+    # than MACRO_GATES_PER_NET gates, is where the gate's feed starts. Four
+    # gates under one net slowed the leaves below it, which clock the peak
+    # list's port registers.
     set free_leaves {}
     foreach leaf $leaves {
         set leaf_input [[[$leaf findITerm A] getNet] getName]
@@ -249,10 +250,11 @@ foreach parked $::parked_macro_gates {
     if {[llength $free_leaves] == 0} {
         error "post_cts.tcl: no leaf input net left for the clock gate of $inst_name"
     }
-    set feed [[[nearest_leaf $free_leaves $x $y] findITerm A] getNet]
-    dict incr fed_nets [$feed getName]
+    set base_leaf [nearest_leaf $free_leaves $x $y]
+    dict incr fed_nets [[[$base_leaf findITerm A] getNet] getName]
+    dict set ::gate_leaf $gate_name $base_leaf
+    dict set ::gate_macro $gate_name $inst_name
     $gate swapMaster $gate_master
-    [$gate findITerm CLK] connect $feed
     $gate setOrient $orient
     $gate setLocation $x $y
     $gate setPlacementStatus FIRM
@@ -261,11 +263,229 @@ foreach parked $::parked_macro_gates {
     lappend fixed_boxes [list $x $y [expr {$x + $gate_w}] [expr {$y + $row_h}]]
     lappend gate_names $gate_name
 
-    puts [format "post_cts.tcl: %-44s gate at (%.3f, %.3f) from %-28s %6.1f um from the pin" \
-        $inst_name [expr {double($x) / $units}] [expr {double($y) / $units}] [$feed getName] \
-        [expr {double($distance) / $units}]]
+    puts [format "post_cts.tcl: %-44s gate at (%.3f, %.3f), %6.1f um from the pin, leaf %s" \
+        $inst_name [expr {double($x) / $units}] [expr {double($y) / $units}] \
+        [expr {double($distance) / $units}] [$base_leaf getName]]
 }
-detailed_placement
+
+# ----------------------------------------------------------------------------
+# Macro clock feeds
+# ----------------------------------------------------------------------------
+
+# A gate on a leaf's input net clocked its macro 26 to 190 ps after the mean
+# register at SS: the gate takes about 30 ps more than a leaf buffer, the
+# stub from that net to a gate beside a macro channel was up to 100 um of
+# wire, and such a gate stands up to 90 um from its pin. Each gate therefore
+# gets a clock buffer of its own (macro_clock_feed_N), set down beside the
+# driver of a register tree net, so that the tree net carries one more input
+# on a short stub and the buffer drives the wire to the gate. Nets whose
+# driver stands more than MACRO_FEED_REACH um from the gate are not used: a
+# feed from 330 um away broke the slew limit at the gate.
+#
+# The timer picks the net. A feed starts on its leaf's input net. In each
+# round, a macro whose clock arrives more than MACRO_CLOCK_BAND ps from
+# MACRO_CLOCK_TARGET (ps after the mean register arrival at SS) moves its
+# feed to the net in reach whose arrival is nearest to the present net's
+# arrival less that error, for MACRO_FEED_ROUNDS rounds. Each macro keeps
+# the net that came nearest to the target. At most MACRO_GATES_PER_NET
+# feeds share a net.
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "post_cts.tcl: net [$net getName] has no driver"
+}
+
+# Register tree nets: driven by a buffer, with only buffers up to the port.
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            break
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    if {[clock_source $net] ne [list $::env(MACRO_CLOCK_PORT) 0]} {
+        continue
+    }
+    lappend tree_nets $net
+}
+puts "post_cts.tcl: [llength $tree_nets] register tree nets"
+
+# Connects a feed buffer to a tree net and sets it down on the net's driver.
+# Legalization then moves it next to the driver.
+proc feed_at {buffer net} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    lassign [[net_driver $net] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+set feed_master [[ord::get_db] findMaster $::env(MACRO_FEED_BUFFER)]
+if {$feed_master eq "NULL"} {
+    error "post_cts.tcl: no master $::env(MACRO_FEED_BUFFER)"
+}
+set reach [expr {round($::env(MACRO_FEED_REACH) * $units)}]
+set feeds [dict create]
+set feed_index 0
+dict for {gate_name leaf} $::gate_leaf {
+    set gate   [$block findInst $gate_name]
+    lassign [$gate getLocation] gate_x gate_y
+    # Tree nets whose driver is in reach of the gate
+    set in_reach {}
+    foreach net $tree_nets {
+        lassign [[net_driver $net] getLocation] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach} {
+            lappend in_reach $net
+        }
+    }
+    set start [[$leaf findITerm A] getNet]
+    if {[lsearch -exact $in_reach $start] < 0} {
+        lappend in_reach $start
+    }
+    set buffer [odb::dbInst_create $block $feed_master macro_clock_feed_$feed_index]
+    set net    [odb::dbNet_create $block macro_clock_feed_net_$feed_index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $gate setDoNotTouch 0
+    [$gate findITerm CLK] connect $net
+    $gate setDoNotTouch 1
+    feed_at $buffer $start
+    dict set feeds $gate_name [dict create buffer $buffer tap $start in_reach $in_reach \
+        tried [dict create] best_tap $start best_error -1]
+    incr feed_index
+}
+puts "post_cts.tcl: $feed_index macro clock feed buffers"
+
+# The feed wires and the gates' wires to the macros take the trunk's layers.
+source $::env(TRUNK_LAYERS_TCL)
+
+# Timing in func mode on the built tree
+set ::clock_tree_built 1
+set ::env(ACQ_MODE) func
+read_sdc $::env(ACQ_SDC)
+set_propagated_clock [all_clocks]
+
+set macro_names [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_names [string map {\\ {}} [$inst getName]] 1
+    }
+}
+set ::register_clock_pins {}
+foreach pin [all_registers -rise_clock $::env(MACRO_CLOCK_PORT) -edge_triggered -clock_pins] {
+    if {![dict exists $macro_names [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend ::register_clock_pins $pin
+    }
+}
+
+# Arrival of each macro's clock after the mean register arrival, in ps
+proc macro_offsets {} {
+    detailed_placement
+    estimate_parasitics -placement
+    set total 0.0
+    foreach pin $::register_clock_pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $::register_clock_pins]}]
+    set offsets [dict create]
+    dict for {gate_name macro_name} $::gate_macro {
+        set pin [get_pins [string map {\\ {}} $macro_name]/clk]
+        dict set offsets $gate_name [expr {[get_property $pin arrival_max_rise] - $mean}]
+    }
+    return [list $mean $offsets]
+}
+
+# Arrival at a tree net's driver output, in ps
+proc net_arrival {net} {
+    set driver [net_driver $net]
+    set pin [get_pins [string map {\\ {}} [$driver getName]]/Y]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc feeds_on {feeds net} {
+    set count 0
+    dict for {gate_name feed} $feeds {
+        if {[dict get $feed tap] eq $net} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set target $::env(MACRO_CLOCK_TARGET)
+set band   $::env(MACRO_CLOCK_BAND)
+for {set round 0} {$round < $::env(MACRO_FEED_ROUNDS)} {incr round} {
+    lassign [macro_offsets] mean offsets
+    set moves 0
+    dict for {gate_name feed} $feeds {
+        set offset [dict get $offsets $gate_name]
+        set tap    [dict get $feed tap]
+        set error  [expr {abs($offset - $target)}]
+        dict set feed tried $tap $offset
+        if {[dict get $feed best_error] < 0 || $error < [dict get $feed best_error]} {
+            dict set feed best_tap $tap
+            dict set feed best_error $error
+        }
+        if {$error > $band} {
+            set wanted [expr {[net_arrival $tap] - ($offset - $target)}]
+            set choice ""
+            set choice_miss -1
+            foreach net [dict get $feed in_reach] {
+                if {[dict exists $feed tried $net] || [feeds_on $feeds $net] >= $::env(MACRO_GATES_PER_NET)} {
+                    continue
+                }
+                set miss [expr {abs([net_arrival $net] - $wanted)}]
+                if {$choice_miss < 0 || $miss < $choice_miss} {
+                    set choice $net
+                    set choice_miss $miss
+                }
+            }
+            if {$choice ne "" && $choice_miss < $error} {
+                feed_at [dict get $feed buffer] $choice
+                dict set feed tap $choice
+                incr moves
+            }
+        }
+        dict set feeds $gate_name $feed
+    }
+    puts [format "post_cts.tcl: feed round %d, mean register arrival %.1f ps, %d feeds moved" $round $mean $moves]
+    if {$moves == 0} {
+        break
+    }
+}
+
+# Each feed goes back to the net that came nearest to the target.
+dict for {gate_name feed} $feeds {
+    if {[dict get $feed tap] ne [dict get $feed best_tap]} {
+        feed_at [dict get $feed buffer] [dict get $feed best_tap]
+        dict set feeds $gate_name tap [dict get $feed best_tap]
+    }
+}
+lassign [macro_offsets] mean offsets
+dict for {gate_name feed} $feeds {
+    set buffer [dict get $feed buffer]
+    $buffer setDoNotTouch 1
+    lassign [$buffer getLocation] x y
+    lassign [[$block findInst $gate_name] getLocation] gate_x gate_y
+    puts [format "post_cts.tcl: %-44s feed %-20s on %-28s %5.1f um from the gate, %+6.1f ps to the mean" \
+        [dict get $::gate_macro $gate_name] [$buffer getName] [[dict get $feed tap] getName] \
+        [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $units}] [dict get $offsets $gate_name]]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree
