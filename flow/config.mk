@@ -183,7 +183,7 @@ export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/notch_clearance.tcl
 # Margins of the timing repair on the routed database (flow/eco.tcl), in ps.
 # Hold is mended only where it misses on extracted parasitics, since a 10 ps
 # margin padded 2,344 paths that sign-off passes. Writes into the macros,
-# whose clocks arrive up to 80 ps after the registers', keep 14 ps of hold
+# whose clocks arrive up to 50 ps after the registers', keep 14 ps of hold
 # beyond the clock's 8 ps of hold uncertainty. Setup is mended on the paths
 # under 40 ps. With 30 ps, a read from an L5 snapshot macro came out at
 # 26.8 ps in sign-off.
