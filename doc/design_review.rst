@@ -499,3 +499,21 @@ section 3.7, lists the register group gates of DR-31 with their checks.
        and mends setup under 40 ps.
      - sign-off's ``clocks`` and ``slack`` checks and the own skew check on
        the release layout and on the revision 1.3 build (run record 17)
+   * - DR-33
+     - With each macro clock gate on its nearest leaf's input net (DR-32),
+       the macros' clocks arrived 26 to 106 ps after the mean register at
+       SS in F19 and 46 to 194 ps after it in the revision 1.3 build E32.
+       The gate takes about 30 ps more than a leaf buffer, its stub to that
+       net ran up to 100 µm, and the L5 snapshot gates stand up to 92 µm
+       from their pins. E32 missed setup by 33.8 ps on reads from
+       ``u_snap_l5.g_bank[1]``. A feed from a net 330 µm away (trial E34)
+       broke the slew limit at the gate.
+     - high
+     - Each gate gets a clock buffer of its own on a register tree net
+       whose driver stands within 100 µm of the gate. After the tree is
+       built the timer picks the net, so that the macro's clock arrives
+       20 ± 15 ps after the mean register at SS where the nets allow. The
+       feed and gate wires take M5 to M7.
+     - sign-off's ``clocks``, ``slack`` and ``electrical`` checks and the
+       own skew check on the release layout and on the revision 1.3 build
+       (run record 17, sections 10 to 12)

@@ -799,9 +799,11 @@ Periods and uncertainties are those of section 2.
 Clock          Sinks                                                  Skew
 =============  =====================================================  ===========
 ``clk_core``   every core register, 59 register clock gates and the   60 ps
-               17 macro clock gates, whose outputs clock the macros
+               17 macro clock gates, each fed by a buffer of its
+               own, whose outputs clock the macros
 ``clk_ring``   the ring station, its two clock gates, the setup and
-               status registers and the synchronizers into ``clk_ring``
+               status registers and the synchronizers into
+               ``clk_ring``
 =============  =====================================================  ===========
 
 The skew limit holds across all core flops, the lanes included, because skew
@@ -809,15 +811,20 @@ between the broadcast registers, the stall register and the accumulators
 counts against sections 5.4 and 5.5. The macro clock gates are taken off the
 clock before the tree is built, because a separate macro tree would arrive
 much earlier than the register tree and cost hold buffers on every macro
-input. Afterwards each gate is placed beside its macro and fed from the
-input net of its nearest leaf, one level above the registers. The L5
-snapshot macros' clock pins lie 41 to 92 µm from the nearest row, so their
-clocks arrive up to 80 ps after the mean register arrival at SS, and the
-ECO repairs hold on writes into the macros with a 10 ps margin. Gates fed
-from higher levels of the tree arrived earlier, but their stubs slowed the
-branches below them by up to 45 ps. The port budgets are counted from
-the mean clock arrival at the registers, so the constraints are read again
-once the tree stands. Hold is repaired at the fast corner, and the macro
+input. Afterwards each gate is placed beside its macro and fed by a clock
+buffer of its own, which stands beside the driver of a register tree net
+within 100 µm of the gate. The tree net so carries one more input on a
+short stub, and the buffer drives the wire to the gate. That wire and the
+gate's wire to the macro are routed on M5 to M7. The timer picks the net
+once the tree stands, so that each macro's clock arrives 20 ± 15 ps after
+the mean register arrival at SS where the nets allow. The gate takes about
+30 ps more than a leaf buffer, and the L5 snapshot macros' clock pins lie
+41 to 92 µm from the nearest row, so a gate hung on its nearest leaf's
+input net clocked its macro up to 194 ps late, which took the reads' setup
+margin. A late macro clock helps hold on the macro inputs, and the ECO
+repairs hold on writes into the macros with a 14 ps margin. The port
+budgets are counted from the mean clock arrival at the registers, so the
+constraints are read again once the tree stands. Hold is repaired at the fast corner, and the macro
 inputs need about 50 ps of hold.
 
 The tree builder spends skew on setup up to its bound, and routing adds to

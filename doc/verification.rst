@@ -607,9 +607,10 @@ The following is open, weak or estimated.
 * Every timing figure that crosses an SRAM rests on typical-only macro views
   with a 10% derate, and power and static drop rest on the macro power that
   the specification gives, so those figures are estimates.
-* Setup at SS holds with +25.6 ps in F11, on the combiner's arithmetic, and
-  hold at FF with +8.3 ps, where the ECO stage's hold repair stops on scan
-  shift paths in the combiner and the lanes (run records 09 and 12).
+* Setup at SS holds with +44.5 ps in F20 (release 1.2), on the combiner's
+  arithmetic, and hold at FF with +9.1 ps on a chain shift path between two
+  lanes, where the ECO stage's hold repair stops (run records 09, 12 and
+  17). The revision 1.3 build E37 holds +3.2 ps of hold.
 * Mutant 100 of the sign-off draw still counts as a survivor in sign-off,
   because no input sequence brings its change to a port. The row origin
   proof (section 3.3) shows this by induction, with the ring clock domain,
@@ -624,8 +625,9 @@ The following is open, weak or estimated.
   station's wait for a low acknowledge, the copy of the setup only for a
   start) cannot act at these clock ratios.
 * The final layout of release 1.0, E13, holds 83,511 cells, 4.4% over the
-  estimate of 80,000, and that of release 1.1, E17 in run F11, holds 84,227
-  with its spare cells. ``LANES`` stays at 192.
+  estimate of 80,000, that of release 1.1, E17 in run F11, holds 84,227
+  with its spare cells, and that of release 1.2, E35 in run F20, holds
+  86,018. ``LANES`` stays at 192.
 * Before the synchronized core reset acts, about three cycles after
   power-up, the capture can write one word of the snapshot. A capture always
   writes the whole snapshot before a search reads it, so no result depends
@@ -633,14 +635,17 @@ The following is open, weak or estimated.
   it.
 * No LVS deck exists for the kit. Sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device, and the SRAMs are black boxes.
-* The metal-only rehearsal (run record 13) runs sign-off's ``frozen`` and
-  ``routing`` checks on the changed layout, not the full sign-off.
+* The metal-only rehearsal (run records 13 and 17) runs sign-off's
+  ``frozen`` and ``routing`` checks on the changed layout, not the full
+  sign-off.
 * The lane upper-bit gates of design review DR-30 are not in release 1.2.
   Their proof and faults stay with the trial (tag ``lane-gates-trial``),
   and the release has no test of them.
-* The clocks of the far L5 snapshot macros arrive up to 80 ps after the
-  mean register arrival at SS. Their read setup and write hold rest on
-  sign-off's timing, and no bench run with delays checks them.
+* The macros' clocks arrive 8.5 to 47.2 ps after the mean register arrival
+  at SS in F20 (design review DR-33). Their read setup and write hold rest
+  on sign-off's timing, and no bench run with delays checks them.
+* The block's worst VDD point in F20 is a pair of macro clock feed buffers
+  that legalization set side by side (1.74%, under the 2.0% target).
 * The register group gates were judged by the workload run for their load
   share. A gate that opens more often than needed costs power only, and no
   test measures how often each gate opens.
