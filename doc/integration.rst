@@ -19,19 +19,19 @@ ring leave on the two inner edges of the notch, facing the tracking block.
 Its function, ports and registers are given in the Amphibole-ACQ
 specification and interface documents.
 
-This document describes release 1.1. It adds to release 1.0 the read-only
-revision register ``REV`` (section 6) and a pool of spare cells in the base
-layers (section 10), so that a later fix can be made in metal alone. The
-outline, the pins, the port budgets and the power grid are those of
-release 1.0.
+This document describes release 1.2. Release 1.1 added to release 1.0 the
+read-only revision register ``REV`` (section 6) and a pool of spare cells
+in the base layers (section 10), so that a later fix can be made in metal
+alone. Release 1.2 adds clock gates on the 17 SRAM macros and on 19 idle
+register groups, which cut the power on the workload from 131.4 mW to
+63.4 mW at TT (section 4.4). The outline, the pins, the port budgets and
+the power grid are those of release 1.0.
 
-The figures of this document come from run F11, a full ``make signoff``
-from a fresh clone at commit 6c7e470, which built the final layout E17. It
+The figures of this document come from run F20, a full ``make signoff``
+from a fresh clone at commit cafb571, which built the final layout E35. It
 contains the full sign-off run on that layout, the project's own checks on
 the same layout and, as its last step, ``make handoff``, which wrote and
-checked the views of section 9. Section 4.4 describes what the clock gates
-of release 1.2 change for the chip. The other figures are those of
-release 1.1 and were not all measured again on release 1.2.
+checked the views of section 9.
 
 2. Outline
 ==========
@@ -114,14 +114,15 @@ supply pins ``VDD`` and ``VSS`` are the power grid (section 8).
 
 The block has two asynchronous clocks, listed below. Both must run while
 their resets are asserted. The latency is the mean clock arrival at the
-block's registers, measured from the clock port in the run of section 1.
+block's registers, measured from the clock port by sign-off's clock check
+in the run of section 1.
 
 =============  ==========  ==============  ======  ========  ========  ========
 Clock          Period      Uncertainty     Mode    SS        TT        FF
 =============  ==========  ==============  ======  ========  ========  ========
-``clk_core``   678.83 ps   20 ps setup,    func    314.3 ps  239.3 ps  196.8 ps
+``clk_core``   678.83 ps   20 ps setup,    func    335.2 ps  258.6 ps  215.5 ps
                            8 ps hold
-``clk_ring``   4.000 ns    120 ps setup,   func    79.0 ps   58.7 ps   47.5 ps
+``clk_ring``   4.000 ns    120 ps setup,   func    109.4 ps  80.7 ps   64.7 ps
                            8 ps hold
 both           10.000 ns   as above        shift   as above
 =============  ==========  ==============  ======  ========  ========  ========
@@ -135,12 +136,12 @@ the period.
 ====================================  ============  =========  =================
 Skew                                  Measured      Limit      Source
 ====================================  ============  =========  =================
-``clk_core`` flops, SS                43.4 ps       60 ps      own check
-``clk_core`` flops, FF                30.0 ps       60 ps      own check
-lane accumulators, SS                 24.7 ps       reported   own check
-lane accumulators, FF                 14.2 ps       reported   own check
-``clk_core`` port registers, SS       25.9 ps       33.9 ps    sign-off
-``clk_ring`` port registers, SS       5.5 ps        200 ps     sign-off
+``clk_core`` flops, SS                39.6 ps       60 ps      own check
+``clk_core`` flops, FF                29.7 ps       60 ps      own check
+lanes, broadcast and stall, SS        13.7 ps       reported   own check
+lanes, broadcast and stall, FF        14.9 ps       reported   own check
+``clk_core`` port registers, SS       24.9 ps       33.9 ps    sign-off
+``clk_ring`` port registers, SS       2.0 ps        200 ps     sign-off
 ====================================  ============  =========  =================
 
 4.2 Port Budgets
@@ -176,11 +177,12 @@ held at 0 in ``func`` and at 1 in ``shift``.
 
 In the hand-off SDC each budget is written against a reference register
 whose clock arrival is the mean (``-reference_pin``),
-``u_lanes_l5.g_group[10].value_q[0]`` for ``clk_core`` and
-``u_ring.ring_code[13]`` for ``clk_ring``. These are the registers that
+``u_lanes_l1.g_line[1].part[269]`` for ``clk_core`` and
+``u_ring.ring_out_frame[37]`` for ``clk_ring``. These are the registers that
 sign-off chose at SS in the run of section 1. The smallest margins at the
-ports in that run are +57.7 ps of setup at SS from ``res_ready`` and
-+11.2 ps of hold at FF from ``ring_in_frame[47]``.
+ports that the model check of section 9.5 times in that run are +58.6 ps of
+setup at SS from ``res_ready`` and +16.9 ps of hold at FF from
+``ring_in_valid``.
 
 4.3 Drivers and Loads
 ---------------------
@@ -206,10 +208,10 @@ gates change nothing at the ports: the pins, the port budgets, the clock
 ports' loads, the resets and the scan pins are as in release 1.1, and no
 port waits for a gate. Every gate's test enable is ``scan_en``, so in shift
 mode every register and macro is clocked, and in function ``scan_en`` must
-be held at 0 as before. Inside the block, the clocks of the L5 snapshot
-macros farthest from a row arrive up to 80 ps after the mean register
-arrival at SS. The block's own sign-off times them, and they are not seen
-at the ports.
+be held at 0 as before. Inside the block, each macro clock gate is fed by a
+buffer of its own from the register tree, and the macros' clocks arrive 8.5
+to 47.2 ps after the mean register arrival at SS. The block's own sign-off
+times them, and they are not seen at the ports.
 
 5. Resets
 =========
@@ -259,20 +261,19 @@ either has write status 3 and changes nothing.
 Address  Register     Value       Fields
 =======  ===========  ==========  ==========================================
 0x00     ``ID``       0x41435131  constant
-0x07     ``REV``      0x00000101  15:8 major revision, 7:0 minor revision,
-                                  1.1 in this release, 31:16 zero
+0x07     ``REV``      0x00000102  15:8 major revision, 7:0 minor revision,
+                                  1.2 in this release, 31:16 zero
 =======  ===========  ==========  ==========================================
 
 Each of the 16 bits of ``REV`` comes from a pair of tie cells on adjacent
 sites, a ``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L``, of which one
 drives the bit's net into the read multiplexer. The cells of bit N are
 ``u_ring.g_rev[N].u_bit.u_tie_high`` and ``u_ring.g_rev[N].u_bit.u_tie_low``.
-In this release bits 0 and 8 are driven by the tie-high cell and the other
+In this release bits 1 and 8 are driven by the tie-high cell and the other
 14 bits by the tie-low cell. Both cells of every pair and their nets are
 dont_touch. A metal-only change sets a new revision by moving these nets
-(section 10.2). Revision 1.2 of the RTL, which is in progress in this
-repository and not released, reads 0x00000102, with bits 1 and 8 driven by
-the tie-high cell.
+(section 10.2). Release 1.1 read 0x00000101, with bits 0 and 8 driven by the
+tie-high cell.
 
 While ``state`` in ``STATUS`` reads 4, the core is in reset and the
 ``snapshot`` and ``passes`` fields still hold the values from before the
@@ -340,16 +341,18 @@ run of section 1 are listed below.
 ======  ================  =====  ======================================
 Rail    Drop              Limit  Worst point
 ======  ================  =====  ======================================
-VDD     1.56% (11.0 mV)   3%     the clock buffer of an L5 snapshot
-                                 macro at (203.2, 85.6)
-VSS     2.77% (19.4 mV)   3%     the same buffer at (203.2, 85.9)
+VDD     1.74% (12.2 mV)   3%     two macro clock feed buffers side by
+                                 side at (109.7, 198.5)
+VSS     1.59% (11.1 mV)   3%     the root buffer of a lane group's
+                                 gated clock at (279.3, 20.5)
 ======  ================  =====  ======================================
 
 The drop was computed from the cells' power on the workload and from the
 macro power that the specification gives (1.5 mW for each 256x256 macro
 and 0.6 mW for each smaller one), so it is an estimate. On the workload the
-block drew 131.4 mW at TT in that run, a figure that rests on the same
-macro power and is an estimate too.
+block drew 63.4 mW at TT in that run (131.4 mW in release 1.1), a figure
+that rests on the same macro power and is an estimate too. Of it, 19.2 mW
+is that fixed macro power.
 
 9. Hand-off Views
 =================
@@ -365,7 +368,7 @@ the state of the work tree, the database and DEF with their SHA-256, and
 the verdict of the sign-off report. A missing report, a verdict other than
 ``SIGNOFF PASS``, or a report on another DEF or GDS is stated there as not
 signed off, and the target then fails. ``HANDOFF_REPORT`` names another
-report. The manifest of the run of section 1 gives commit 6c7e470 and a
+report. The manifest of the run of section 1 gives commit cafb571 and a
 work tree with one changed file, the table of sign-off figures in
 ``runs/``, which the sign-off run had rewritten before the views were
 written.
@@ -415,17 +418,17 @@ layouts under those names. Signal pins are drawn on datatype 251 of M4
 supplies carry no text and are the M9 straps.
 
 The layout holds no metal fill, because the kit's platform gives no fill
-rules. Its rows are filled with 40,967 filler cells, 60,969 decap cells and
+rules. Its rows are filled with 41,865 filler cells, 60,389 decap cells and
 4,133 tap cells.
 
 9.4 Netlist, SPEF and SDC
 -------------------------
 
-The netlist holds the 84,227 standard cells and 17 macros of the final
-layout, with the scan chains stitched. The standard cells include 42 clock
-gates, the 32 tie cells of ``REV`` and the 1,290 spare cells and 86 tie
-cells of the spare pool. The netlist leaves out the 106,069 filler,
-decap and tap cells, which have no timing view and no function. The SPEF
+The netlist holds the 86,018 standard cells and 17 macros of the final
+layout, with the scan chains stitched. The standard cells include 78 clock
+gates, the 17 macro clock feed buffers, the 32 tie cells of ``REV`` and the
+1,290 spare cells and 86 tie cells of the spare pool. The netlist leaves
+out the 106,387 filler, decap and tap cells, which have no timing view and no function. The SPEF
 files are the sign-off run's extraction of the final layout, and the two
 files are the same (section 11). The SDC holds the constraints of
 the func mode as sign-off read them, with every value written out (ps and
@@ -448,9 +451,10 @@ block's instance as to any cell.
 netlist under the SDC's clocks, derate and budgets, and compares the setup
 and hold slack at 13 ports of the sample bus, the result stream and the
 register ring with the block's netlist and SPEF at the same corner. All 52
-slacks agreed within 3.0 ps in the run of section 1. The block's own
+slacks agreed within 3.0 ps in the run of section 1, the largest
+difference being −1.2 ps on ``res_ready`` setup at SS. The block's own
 timing takes credit for the clock path that an output's launching register
-shares with the reference register, up to 14.1 ps at SS on ``res_valid``
+shares with the reference register, up to 17.5 ps at SS on ``res_valid``
 and ``res_data``. A model cannot carry that credit, so its output slacks are
 smaller by that amount than those of the block.
 
@@ -466,13 +470,13 @@ clusters on a 30 µm grid over the rows, 24 in the lane array and 19 in the
 north-west leg. A grid point over a macro moves to the nearest row, and the
 pin channels between the snapshot columns, which hold no rows, get no
 cluster. The grid keeps every logic cell within 25 µm of a cluster, the
-length that a fix wire is allowed to run. On the final layout of run F11
-the farthest logic cell lay 21.1 µm from the centre of its nearest
+length that a fix wire is allowed to run. On the final layout of run F20
+the farthest logic cell lay 21.2 µm from the centre of its nearest
 cluster. The DEF gives the place of every cluster.
 
 Each cluster holds the 30 spare cells and 2 tie cells listed below, so the
 pool has 1,290 spare cells and 86 tie cells in all. The spare cells are
-1.56% of the 82,851 logic cells of the final layout.
+1.52% of the 84,642 logic cells of the final layout.
 
 ==============  ========================  =====  ==========================
 Kind            Cell                      Count  Inputs on the tie net
@@ -544,7 +548,8 @@ the final database. It flips one minor bit of ``REV`` so that it reads 1.3
 (bit 1 on release 1.1, bit 0 on revision 1.2), puts a spare buffer in series
 with one load of a ``clk_ring`` net, and then runs sign-off's ``frozen`` and
 ``routing`` checks with ``signoff/rehearsal.toml``. It does not run step 6.
-Run record 13 gives its result on release 1.1.
+Run record 13 gives its result on release 1.1, and run record 17 its
+result on release 1.2 (run M3).
 
 11. Estimates and Limits
 ========================

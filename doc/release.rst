@@ -15,17 +15,22 @@ Amphibole-ACQ: Release Notes
 -----------
 
 Amphibole-ACQ 1.2 is release 1.1 with its power cut from 131.4 mW to
-about 64 mW at TT on the workload, against the goal of 75 mW, on a new base
-layout whose static drop and skew no longer depend on where legalization
-puts a macro clock buffer. Its function, ports, pins, outline, port budgets
-and power grid are those of release 1.1, and ``REV`` reads 0x00000102.
+63.4 mW at TT on the workload, against the goal of 75 mW, on a new base
+layout whose skew and macro clock arrivals are set by the recipe. Its
+function, ports, pins, outline, port budgets and power grid are those of
+release 1.1, and ``REV`` reads 0x00000102.
 
-Its release run F19, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
-clone at commit 6263494, gave ``SIGNOFF PASS`` with the power, throughput
-and outline goals, at 63.036 mW. Every own check passed, ``signoff lock`` passed, and the run
-wrote and read back the hand-off views from the database that it signed
-off. The commits after 6263494 change documents and records only, and the
-release is tagged ``v1.2``. Release 1.1 stays buildable from tag ``v1.1``.
+Its release run F20, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
+clone at commit cafb571, gave ``SIGNOFF PASS`` with the power, throughput
+and outline goals, at 63.384 mW. Every own check passed, ``signoff lock``
+passed, and the run wrote and read back the hand-off views from the
+database that it signed off. The commits after cafb571 change documents
+and records only, and the release is tagged ``v1.2``. A first release run
+of the same RTL, F19 at commit 6263494, also signed off, but a build with
+one ``REV`` bit flipped on its recipe missed setup on reads from an L5
+snapshot macro. F20's recipe gives each macro clock gate a feed buffer of
+its own (design review DR-33), and that build (E37) passes. F19's commit is
+kept under tag ``v1.2-f19``. Release 1.1 stays buildable from tag ``v1.1``.
 
 1.2 Changes
 -----------
@@ -59,6 +64,11 @@ ECO: the flow's dont-use list,     macro writes hold least because the far macro
 14 ps of hold kept on macro        arrive late; HB1xp67 hold buffers and the scan enable's
 writes, setup mended under 40 ps,  branches broke the slew limit (run record 17)
 a slew margin of 15%
+a feed buffer for each macro       gates on leaf inputs clocked their macros up to 194 ps
+clock gate, on the register tree   late, and a revision 1.3 build missed setup on reads
+net within 100 µm that the timer   from an L5 snapshot macro (DR-33, run record 17)
+picks; feed and gate wires on M5
+to M7
 =================================  ==========================================================
 
 The lane upper-bit gates of the plan of run record 15 (DR-30) are not in
@@ -70,44 +80,48 @@ synthesis (run record 17).
 -----------------------
 
 The targets of the specification are listed below with the figures of the
-release run F19.
+release run F20.
 
 =========================  ======================  =================================  ======
 Target                     Limit                   Measured                           Run
 =========================  ======================  =================================  ======
-setup at SS, ``clk_core``  slack ≥ 0, and not      +44.4 ps (1.1: +25.6 ps)           F19
+setup at SS, ``clk_core``  slack ≥ 0, and not      +44.5 ps (1.1: +25.6 ps)           F20
                            under 1.1's
-hold at FF, both clocks    slack ≥ 0, and not      +8.7 ps (1.1: +8.3 ps)             F19
+hold at FF, both clocks    slack ≥ 0, and not      +9.1 ps (1.1: +8.3 ps)             F20
                            under 1.1's
-scan shift at 100 MHz      slack ≥ 0               setup +468 ps, hold +8.7 ps        F19
-port budgets and clocks    sign-off ``clocks``     16 of 16 items passed              F19
-pass interval              ≤ 82,500 cycles         82,266 cycles                      F19
-power on the workload      ≤ 75 mW at TT           63.036 mW (1.1: 131.373 mW)        F19
-static drop                ≤ 3% a rail, target     VDD 1.42%, VSS 1.59%               F19
+scan shift at 100 MHz      slack ≥ 0               setup +471 ps, hold +9.1 ps        F20
+port budgets and clocks    sign-off ``clocks``     16 of 16 items passed              F20
+pass interval              ≤ 82,500 cycles         82,266 cycles                      F20
+power on the workload      ≤ 75 mW at TT           63.384 mW (1.1: 131.373 mW)        F20
+static drop                ≤ 3% a rail, target     VDD 1.74%, VSS 1.59%               F20
                            2.0%
-metal-only change          base layers unchanged   0 cells added, moved, removed or   M2
+one ``REV`` bit flipped    ``clocks``, ``slack``,  all pass; setup +42.8 ps, hold     E37
+                           own skew and spares     +3.2 ps, skew 36.1 ps at SS
+metal-only change          base layers unchanged   0 cells added, moved, removed or   M3
                                                    resized, 4 nets rerouted
 =========================  ======================  =================================  ======
 
 1.4 Hand-off Manifest
 ---------------------
 
-The views below were written by run F19 into ``build/handoff/`` from the
+The views below were written by run F20 into ``build/handoff/`` from the
 database that it signed off, with the SHA-256 that its ``MANIFEST`` gives.
-The manifest records the verdict ``SIGNOFF PASS``, ``ABSTRACT PASS`` and
-``MODEL PASS`` (52 port slacks of the models within 3 ps of the block).
+The manifest records commit cafb571, the verdict ``SIGNOFF PASS``,
+``ABSTRACT PASS`` and ``MODEL PASS`` (52 port slacks of the models within
+3 ps of the block). The two SPEF files are the same extraction, because the
+kit has one set of RC rules for every corner.
 
 ==============================  ================  ============================================
 File                            Bytes             SHA-256, first 16 digits
 ==============================  ================  ============================================
-``amphibole_acq.gds``           114,830,908       d7a9466a4b9f9a82
+``amphibole_acq.gds``           113,097,646       61d20e91c035ca8c
 ``amphibole_acq.lef``           5,851,799         05439d273fec9d2f
-``amphibole_acq.v``             11,402,126        9450d12b56025e42
-``amphibole_acq.sdc``           88,678            fb2c70b9506fca45
-``amphibole_acq_slow.lib``      470,861           ca9dce9191a7e8d2
-``amphibole_acq_fast.lib``      482,627           ff44bbfbf138efe2
-``amphibole_acq_slow.spef``     136,946,568       f6e5aca566f89f53
-``amphibole_acq_fast.spef``     136,946,568       f6e5aca566f89f53
+``amphibole_acq.v``             11,278,617        cb1233d180578b0f
+``amphibole_acq.sdc``           90,778            8edbca5c83ce7b65
+``amphibole_acq_slow.lib``      471,780           69ff8978d025dd87
+``amphibole_acq_fast.lib``      484,646           03aef5ccd433b488
+``amphibole_acq_slow.spef``     134,407,039       0a2f3f52beb2f718
+``amphibole_acq_fast.spef``     134,407,039       0a2f3f52beb2f718
 ``amphibole_acq.pins``          1,174             31043c7785ef162c
 ==============================  ================  ============================================
 
@@ -116,16 +130,18 @@ File                            Bytes             SHA-256, first 16 digits
 
 The following is open in revision 1.2.
 
-* The power study of the 1.2 base layout (saving by class and unit, the
-  ten worst drop points of each rail) was not run.
-* The revision 1.3 builds, with one ``REV`` bit flipped, missed setup on
-  reads from the far L5 snapshot macros and the slew limit on a few pins,
-  although they passed ``clocks`` and the own skew and spare checks (run
-  record 17, section 7). The recipe does not yet hold the far macro clocks
-  when the netlist changes.
+* The block's worst VDD point, 12.2 mV (1.74%), is a pair of macro clock
+  feed buffers that tap one tree net and that legalization set side by
+  side. It is under the 2.0% target, but it depends again on where
+  legalization puts two clock buffers. A trial that set the feeds by the
+  gates' rule (in a row under an M5 strap pair, on rail lines of their
+  own) missed hold at FF by 0.04 ps on a capture write and was not taken
+  (run record 17, section 15).
+* The revision 1.3 build E37 holds +3.2 ps of hold at FF, under release
+  1.1's +8.3 ps; the release itself holds +9.1 ps.
 * The lane upper-bit gates (design review DR-30) are not in this revision.
-* The far L5 snapshot macros take their clock up to 80 ps after the
-  registers (design review DR-32).
+* The 17 feed buffers switch at every edge and add about 0.35 mW against
+  F19.
 
 2. Release 1.1
 ==============

@@ -156,7 +156,8 @@ Record                  Subject
                         the plan of measures for the 1.2 base layout
 16_macro_clock_gates    the macro clock gates, the new macro clock step and
                         spare flop leaves, and run F14
-17_release_1_2          trial layouts of the macro clock step, the lane gate
-                        trial, runs F15 to F19, the revision 1.3 build and
-                        the power and drop of release 1.2
+17_release_1_2          trial layouts of the macro clock step and its feed
+                        buffers, the lane gate trial, runs F15 to F20, the
+                        revision 1.3 builds, the rehearsals M2 and M3 and
+                        the power study and drop of release 1.2
 ======================  =====================================================
