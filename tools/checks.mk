@@ -81,6 +81,19 @@ clear-dump-check: $(CELL_MODELS)
 	echo "CLEAR_DUMP PASS at LANES $(CLEAR_DUMP_LANES)"
 
 # ----------------------------------------------------------------------------
+# Clock gates of the SRAM wrappers
+# ----------------------------------------------------------------------------
+
+MACRO_GATE_DIR := $(CHECKS_DIR)/macro_gate
+
+macro-gate-check: $(CELL_MODELS)
+	mkdir -p $(MACRO_GATE_DIR)
+	printf '%s\n' rtl/acq_clock_gate.sv rtl/acq_sram_256x256.sv rtl/acq_sram_256x64.sv \
+	    rtl/acq_sram_128x64.sv rtl/acq_sram_256x32.sv $(MACRO_MODELS) $(CLOCK_GATE) tb/macro_gate_tb.sv \
+	    > $(MACRO_GATE_DIR)/files.f
+	@$(call simulate,$(MACRO_GATE_DIR),macro_gate_tb,MACRO_GATE,)
+
+# ----------------------------------------------------------------------------
 # One run of the top-level bench
 # ----------------------------------------------------------------------------
 
@@ -119,4 +132,4 @@ scan-shift: $(CELL_MODELS)
 	    > $(CHECKS_DIR)/scan_shift/files.f
 	@$(call simulate,$(CHECKS_DIR)/scan_shift,scan_shift_tb,SCAN_SHIFT,-nospecify)
 
-.PHONY: reset-check-rtl reset-check-netlist scan-shift clear-dump-check bench-run
+.PHONY: reset-check-rtl reset-check-netlist scan-shift clear-dump-check bench-run macro-gate-check
