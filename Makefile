@@ -89,7 +89,7 @@ CI_DIR         := build/ci
 CI_FLOW_STAGES ?= flow-place flow-cts flow-route flow-finish flow-eco
 CI_DATABASE    ?= $(ECO_RESULTS)/6_final.odb
 CI_PLACED      ?= $(FLOW_RESULTS)/3_6_place_repair_timing
-CI_STEPS       := ci-model ci-reset ci-clear-dump ci-function ci-synth ci-flow ci-early \
+CI_STEPS       := ci-model ci-reset ci-clear-dump ci-macro-gate ci-function ci-synth ci-flow ci-early \
                   ci-floorplan ci-flow-check ci-equivalence
 
 ci:
@@ -103,6 +103,9 @@ ci-model:
 
 ci-reset:
 	$(MAKE) reset-check-rtl
+
+ci-macro-gate:
+	$(MAKE) macro-gate-check
 
 ci-clear-dump:
 	$(MAKE) clear-dump-check
@@ -179,6 +182,7 @@ SIGNOFF_DIR         := build/signoff_full
 SIGNOFF_FLOW_TARGET ?= flow
 SIGNOFF_ECO_TARGET  ?= $(if $(shell grep -s '^flow-eco:' flow/flow.mk),flow-eco)
 SIGNOFF_CHECKS      := vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist clear-dump-check \
+                       macro-gate-check \
                        scan-shift flow-check spare-check row-origin-proof worst-paths
 SIGNOFF_SETTINGS    := FINAL_DEF=$(ECO_RESULTS)/6_final.def \
                        RESET_NETLIST=build/signoff/$(TOP)/layout/final.v

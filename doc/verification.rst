@@ -261,12 +261,26 @@ closed in writes (CFAR row buffers). The snapshot models load their
 preload only after 16 edges of their own clock, so a gate closed through
 the reset fails every run that reads a snapshot.
 
-Left out: no test checks that a gate is closed in the cycles without an
-access, which only the power figure shows; no fault was planted in the grid
-macros' gates, which share the wrapper code of the others; and the scan
-shift check does not shift through the macros, which hold no scan cells,
-so the gate's test enable is covered only by structure (the ``scan_en``
-connection) and not by a run.
+The locked bench cannot see a gate that is open too often, nor one that
+clocks its macro at the wrong edge of ``clk`` while the data still lines
+up: the mutant draw left two such survivors (section 3.7). A unit bench,
+``tb/macro_gate_tb.sv`` (``make macro-gate-check``), drives the four SRAM
+wrappers with random enables, writes, ``clock_hold`` and ``scan_en`` over
+4,000 cycles and checks every macro clock edge: one at each rising edge of
+``clk`` before which the enable, ``clock_hold`` or ``scan_en`` was high,
+none at any other edge or time, and each read against the word last
+written there. It passed with about 1,100 macro edges per wrapper and
+1,515 reads checked. It fails on each of the two survivors, planted as the
+faults ``macro_clock_hold_inverted`` (``macro edge 1, expected 0``) and
+``macro_gate_clock_inverted`` (``macro clock rose at 0.680 ns, not at a
+rising edge of clk``), and sign-off's ``faults`` check passed 16 of 16 with
+them.
+
+Left out: the unit bench uses the cells' zero-delay models, so the gate's
+timing rests on sign-off's timing alone; the locked bench has no fault in
+the grid macros' gates, though the unit bench covers all four wrappers;
+and the scan shift check does not shift through the macros, which hold no
+scan cells.
 
 3.7 Register Group Gates
 ------------------------
@@ -375,7 +389,8 @@ conditions (twelve arms, such as ``else if (tune_step)``), which is no
 longer reached because the gate is closed whenever no condition holds. The
 mutant draw on the gated RTL caught 28 of 30 and 19 of 20 in control logic.
 Besides mutant 100, the survivors are an inverted ``clock_hold`` term and an
-inverted clock pin, both in the macro clock gates of section 3.6.
+inverted clock pin, both in the macro clock gates of section 3.6, and the
+unit bench of that section catches both.
 
 Left out: the enables' setup at the gates and the hold margin that a gate's
 clock delay takes from ungated registers were checked only by the synthesis
@@ -417,6 +432,10 @@ row origin         ``tb/row_origin.sby``           the induction proof of sectio
 clearing dump      ``tb/clear_dump_tb.sv``         every clearing dump of the sequencer
                                                    as long as the specification gives,
                                                    at 15 sizes (section 3.4)
+macro gates        ``tb/macro_gate_tb.sv``         a macro clock edge exactly at the
+                                                   rising edges of ``clk`` that follow an
+                                                   open enable, ``clock_hold`` or
+                                                   ``scan_en`` (section 3.6)
 router markers     ``scripts/ci_flow_check.py``    no marker of the stock or the ECO
                                                    route that ``signoff/pending`` does
                                                    not list

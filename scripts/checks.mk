@@ -22,7 +22,8 @@ stall-slack:
 spare-check:
 	python3 scripts/check_spares.py --def $(FINAL_DEF) --config flow/config.mk --rtl rtl/acq_ring.sv
 
-checks: vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist scan-shift spare-check
+checks: vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist scan-shift spare-check \
+        macro-gate-check
 
 # The ten worst setup and hold paths of each mode and corner, with their
 # class. It is a report, and fails only where a session gives no result.

@@ -237,6 +237,22 @@ patch   = "tests/faults/macro_gate_write_closed.patch"
 command = "make bench-run BENCH_TEST=edges"
 says    = "edges: beat 0 is 0000000000000000, expected 9c00002300004807"
 
+# Two survivors of the mutant draw, which the locked bench cannot see: a
+# gate that takes clock_hold inverted stays open outside the reset, and a
+# gate that takes clk inverted clocks its macro at the falling edge. The
+# unit bench of the wrapper gates checks every macro edge.
+[[fault]]
+name    = "macro_clock_hold_inverted"
+patch   = "tests/faults/macro_clock_hold_inverted.patch"
+command = "make macro-gate-check"
+says    = "macro edge 1, expected 0 (enable 0, clock_hold 0, scan_en 0)"
+
+[[fault]]
+name    = "macro_gate_clock_inverted"
+patch   = "tests/faults/macro_gate_clock_inverted.patch"
+command = "make macro-gate-check"
+says    = "not at a rising edge of clk"
+
 # A register group's clock gate whose enable leaves out the reset, so the
 # station's setup registers miss their reset values.
 [[fault]]
