@@ -25,7 +25,10 @@ clone at commit cafb571, gave ``SIGNOFF PASS`` with the power, throughput
 and outline goals, at 63.384 mW. Every own check passed, ``signoff lock``
 passed, and the run wrote and read back the hand-off views from the
 database that it signed off. The commits after cafb571 change documents
-and records only, and the release is tagged ``v1.2``. A first release run
+and records, and add a unit bench of the SRAM wrappers' clock gates with
+two faults, which catches the two mutants that the locked bench left alive;
+they change neither the design nor the flow. The release is tagged
+``v1.2``. A first release run
 of the same RTL, F19 at commit 6263494, also signed off, but a build with
 one ``REV`` bit flipped on its recipe missed setup on reads from an L5
 snapshot macro. F20's recipe gives each macro clock gate a feed buffer of

@@ -647,5 +647,11 @@ both rails stayed under the 2.0% target.
 * The lane upper-bit gates are not built (section 2), so their estimated
   9.5 mW is not saved, and plans 4, 5, 6 and 9 were not built (section
   16).
+* F20's mutant draw caught 28 of 30 and 19 of 20 in control logic. Its
+  survivors besides mutant 100, an inverted ``clock_hold`` term and an
+  inverted clock pin in the macro clock gates, are now caught by the unit
+  bench ``make macro-gate-check`` (Verification, section 3.6), added after
+  F20 with two faults; sign-off's ``faults`` check passed 16 of 16 at
+  commit f97da66. F20 itself did not run that bench.
 * No locked limit was found to misstate the requirements, and
   ``signoff/pending`` is empty.
