@@ -4,7 +4,9 @@
 # ============================================================================
 
 # Times are in ps and capacitances in fF, the units of the cell libraries.
-# ACQ_MODE selects the mode (func by default, or shift).
+# ACQ_MODE selects the mode (func by default, or shift). ACQ_GRADE selects
+# the speed grade: fast (1,636.80 MHz, the grade the layout is closed at and
+# the default) or base (1,473.12 MHz).
 
 set mode func
 if {[info exists ::env(ACQ_MODE)]} {
@@ -12,6 +14,18 @@ if {[info exists ::env(ACQ_MODE)]} {
 }
 if {$mode ni {func shift}} {
     error "amphibole_acq.sdc: unknown mode $mode"
+}
+
+set grade fast
+if {[info exists ::env(ACQ_GRADE)]} {
+    set grade $::env(ACQ_GRADE)
+}
+if {$grade eq "fast"} {
+    set func_period 610.94
+} elseif {$grade eq "base"} {
+    set func_period 678.83
+} else {
+    error "amphibole_acq.sdc: unknown grade $grade"
 }
 
 # ----------------------------------------------------------------------------
@@ -22,7 +36,7 @@ if {$mode eq "shift"} {
     set core_period 10000.0
     set ring_period 10000.0
 } else {
-    set core_period 678.83
+    set core_period $func_period
     set ring_period 4000.0
 }
 
@@ -132,9 +146,10 @@ set_output_delay {*}$ring_edge -min 0              [get_ports {scan_out[15]}]
 # ----------------------------------------------------------------------------
 
 # Each reset port feeds only the first stage of its two-flop synchronizer. The
-# path is bounded to one core period in place of an input delay, and has no hold
-# check because the port may change at any time.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] 678.83
+# path is bounded to one functional core period of the grade, in both modes,
+# in place of an input delay, and has no hold check because the port may
+# change at any time.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] $func_period
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # ----------------------------------------------------------------------------
@@ -143,13 +158,14 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # Ring to core: the command request and the ring-reset flag enter two-flop
 # synchronizers, and the command and setup words are held stable while the
-# core samples them. The bound of one core period keeps every bit of a held
-# word within one core cycle, and hold does not apply between asynchronous clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] 678.83
+# core samples them. The bound of one functional core period keeps every bit
+# of a held word within one core cycle, and hold does not apply between
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] $func_period
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # Core to ring: the acknowledge and the core-reset flag enter two-flop
 # synchronizers, and the outcome and status words are held while the ring
 # samples them. Bounded and without hold for the same reasons.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring] 678.83
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring] $func_period
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -24,6 +24,9 @@ macro_mw.fakeram7_256x32  = 0.6
 # Clocks
 # ----------------------------------------------------------------------------
 
+[timing]
+max_delay_ns = 0.67883                 # crossing bounds of at most one core period
+
 [[timing.clock]]
 name           = ["clk_core"]
 modes          = ["func"]
