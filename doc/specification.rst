@@ -20,12 +20,13 @@ coherently, tests each cell with a cell-averaging CFAR, and updates a list of
 the eight strongest detections. The list is sent on the result stream at the
 end of the search.
 
-The block is implemented flat on ASAP7 as ``amphibole_acq``, at 1,473.12 MHz
-(678.83 ps), with 17 SRAM macros. ``LANES`` is a parameter of the top, with a
-default of 192 and an accepted range of 64 to 224. The ports, registers and
-commands are given in the Amphibole-ACQ interface document. Release 1.1
-adds a revision register and a spare cell pool in the base layers, so that
-a later fix can be made in metal alone (sections 6.6 and 6.7).
+The block is implemented flat on ASAP7 as ``amphibole_acq``, with 17 SRAM
+macros, in two speed grades of one die (1,473.12 MHz and 1,636.80 MHz, given
+below). ``LANES`` is a parameter of the top, with a default of 192 and an
+accepted range of 64 to 224. The ports, registers and commands are given in
+the Amphibole-ACQ interface document. Release 1.1 adds a revision register
+and a spare cell pool in the base layers, so that a later fix can be made in
+metal alone (sections 6.6 and 6.7).
 
 The following figures follow from ``LANES``. Each is given for the default.
 
@@ -50,22 +51,86 @@ at FF keep margins not smaller than those of release 1.1 (+25.6 ps and
 runs only in the cycles of its accesses, in reset and in scan shift
 (section 4.1).
 
+Release 1.3 adds a faster speed grade of the same die, with ``clk_core`` at
+40 cycles a sample in place of 36. One layout is closed at the fast grade
+and signed off twice, from the same commit and the same GDS, once against
+the limits of each grade. The two grades are listed below.
+
+=====  ============  =========  =================  ===================================
+Grade  ``clk_core``  Period     Cycles a sample    Sign-off configuration
+=====  ============  =========  =================  ===================================
+base   1,473.12 MHz  678.83 ps  36                 ``signoff/amphibole_acq.toml``
+fast   1,636.80 MHz  610.94 ps  40                 ``signoff/amphibole_acq_fast.toml``
+=====  ============  =========  =================  ===================================
+
+Both grades use the same corners, uncertainties and derates. Setup is judged
+at SS (0.63 V, 100 C) with OCV and hold at FF. At the fast grade the setup
+slack at SS is at least zero at 610.94 ps with the 20 ps setup uncertainty
+and OCV. Release 1.1's setup margin of +25.6 ps, which release 1.2 kept, is
+not asked for at that grade, because the uncertainty already carries the
+margin, and the base grade on the same GDS gains about 68 ps of setup. Hold
+at FF keeps at least release 1.1's +8.3 ps at both grades, unless a run
+record gives the reason, because hold does not depend on the period. The
+targets that follow the grade are listed below.
+
+==============================  ==================  ==================
+Target                          Base grade          Fast grade
+==============================  ==================  ==================
+setup slack at SS, OCV          at least 0 ps       at least 0 ps
+hold slack at FF                at least +8.3 ps    at least +8.3 ps
+pass interval, 82,500 cycles    56.0 µs             50.4 µs
+port register skew              33.9 ps             30.5 ps
+power on the workload at TT     at most 75 mW       at most 75 mW
+==============================  ==================  ==================
+
+The power limit binds at the fast grade, whose clock draws more. Release
+1.2 drew 63.4 mW at the base grade. Scaling its dynamic part by the ratio
+of the clocks, 1.11, with the 19.2 mW of fixed macro power unchanged, gives
+an estimate of 68 to 70 mW at the fast grade.
+
+Every other target is the same at both grades and is absolute, as listed
+below. The function, the ports, the workload and ``LANES`` do not change.
+
+==============================  ============================================
+Target                          Value
+==============================  ============================================
+``clk_ring``                    250 MHz
+scan shift                      100 MHz on 16 chains
+sample bus input budget         305 ps
+result stream output budget     270 ps
+ring port budgets               2.0 ns in and out
+skew across core flops          at most 60 ps
+SLVT share                      at most 32% of cells
+signal layers                   M1 to M7
+static drop on each rail        at most 3%, with a target of 2.0%
+==============================  ============================================
+
+The RTL of release 1.3 loads the rounding shift and the CFAR multiplier in
+the units that use them rather than in the sequencer (sections 3.6, 3.7
+and 4.4), and ``REV`` reads 0x00000103.
+
 Every integer formula in this document uses floor division and is exact.
 No library rounding is used in the model or the RTL.
 
 2. Clocks, Resets and Modes
 ===========================
 
-The block has two asynchronous clocks, listed below.
+The block has two asynchronous clocks, listed below. The period of
+``clk_core`` in the ``func`` mode follows the speed grade (section 1).
 
-=============  ==========  ==============  ===============================
-Clock          Period      Uncertainty     Loads
-=============  ==========  ==============  ===============================
-``clk_core``   678.83 ps   20 ps setup,    every register and all 17
-                           8 ps hold       macros except the ring station
-``clk_ring``   4.000 ns    120 ps setup,   ring station, setup and status
-                           8 ps hold       registers, their synchronizers
-=============  ==========  ==============  ===============================
+=============  ======================  ==============  ===============================
+Clock          Period                  Uncertainty     Loads
+=============  ======================  ==============  ===============================
+``clk_core``   610.94 ps, fast grade   20 ps setup,    every register and all 17
+               678.83 ps, base grade   8 ps hold       macros except the ring station
+``clk_ring``   4.000 ns                120 ps setup,   ring station, setup and status
+                                       8 ps hold       registers, their synchronizers
+=============  ======================  ==============  ===============================
+
+The constraints take the grade from the environment variable
+``ACQ_GRADE``, which is ``fast`` by default or ``base``. The bounds on the
+crossings and on the reset ports are one functional period of ``clk_core``
+at the grade, in both modes (sections 7.2 and 7.3).
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clocks run at 10 ns. Each reset is synchronized by two flip-flops in its own
@@ -188,8 +253,10 @@ k = 10m + 5 going to the later L1 lane.
 3.6 Combining
 -------------
 
-The rounding shift s is ``DETECT[3:0]``. A 22-bit value x is rounded to 12
-bits by
+The rounding shift s is ``DETECT[3:0]``. The combiner holds it in its own
+register ``setup_shift``, which feeds the bias and the shift of its four
+rounding units and is loaded at the start of a search (section 4.4). A
+22-bit value x is rounded to 12 bits by
 
     t = x if s = 0, else ⌊(x + 2^(s−1)) / 2^s⌋
 
@@ -219,7 +286,9 @@ energy of the cell is E(k) = e(0) + e(1), 29 bits.
 3.7 CFAR
 --------
 
-The CFAR multiplier K is ``DETECT[15:8]``. For cell i of a pass, with E
+The CFAR multiplier K is ``DETECT[15:8]``. The CFAR holds it in its own
+register ``setup_k``, which selects the threshold multiples and is loaded
+at the start of a search (section 4.4). For cell i of a pass, with E
 defined for 0 ≤ i < LANES, the left reference set is cells i−10 to i−3 and
 the right reference set is cells i+3 to i+10, each taking only cells that
 exist. Cells i−2, i−1, i+1 and i+2 are guard cells. With SL and SR the sums
@@ -320,6 +389,17 @@ exception.
 
 4.4 Search Start and Clearing Dump
 ----------------------------------
+
+In the cycle in which the core accepts a start (``setup_load``), the search
+registers are loaded from the setup words that the core has copied
+(interface, section 5.2). The sequencer loads its own, which are the code
+setup, the first delay cell and the first and last bins. The combiner loads
+``setup_shift`` from ``DETECT[3:0]`` and the CFAR loads ``setup_k`` from
+``DETECT[15:8]`` under the same load condition, so each holds exactly the
+value that the sequencer's register held before release 1.3, in every
+cycle. The two registers sit in the units that use them because the wire
+from the sequencer across the die into the rounding adders was the worst
+path at the fast grade (design review, DR-34).
 
 The accumulators have no reset. At every search start, and as the last step
 of every abort of a capture or a search, the sequencer runs one clearing
@@ -490,45 +570,125 @@ of the range. The testbench measures the interval from outside through
 ``STATUS.passes`` and reports 82,266 cycles, which is larger by up to one
 status refresh round trip (about 50 core cycles).
 
+The interval is counted in cycles, so it is the same at both grades and
+only its time changes. The times at each grade are given below.
+
+=====  =========  ====================  ==================
+Grade  Period     Limit, 82,500 cycles  RTL, 82,238 cycles
+=====  =========  ====================  ==================
+base   678.83 ps  56.0 µs               55.8 µs
+fast   610.94 ps  50.4 µs               50.2 µs
+=====  =========  ====================  ==================
+
 5.4 Broadcast to Accumulator
 ----------------------------
 
 The lane path starts at a broadcast register copy and runs through the
 fan-out to about 16 lanes, the code multiply, the add and the shift select
 into the accumulator. It has no timing exception. The budget below uses the
-estimated flop and clock figures of the design review.
+estimated flop and clock figures of the design review at both grades. The
+derate on the clock paths scales with the period, and the other figures
+stay as they are.
 
-==========================================  ==========
-Item                                        ps
-==========================================  ==========
-clock period                                678.83
-setup uncertainty                           −20
-skew across core flops                      −60
-5% derate on the clock paths                about −22
-setup of the accumulator flop               about −23
-clock-to-output and logic before derate     527.5
-clock-to-output                             about −70
-code multiply                               about −40
-fan-out, add and select                     about 420
-==========================================  ==========
+==========================================  ==========  ==========
+Item                                        Base (ps)   Fast (ps)
+==========================================  ==========  ==========
+clock period                                678.83      610.94
+setup uncertainty                           −20         −20
+skew across core flops                      −60         −60
+5% derate on the clock paths                about −22   about −19.8
+setup of the accumulator flop               about −23   about −23
+clock-to-output and logic before derate     527.5       464.9
+clock-to-output                             about −70   about −70
+code multiply                               about −40   about −40
+fan-out, add and select                     about 420   about 355
+==========================================  ==========  ==========
 
-The add is a parallel-prefix network sized by timing. Note that the kit's
-scan flop shows about 35 ps of setup at the slow corner in the placed
-design, so the true figure for fan-out, add and select is nearer 405 ps.
+The period of the fast grade is 67.89 ps shorter. The clock derate gives
+back about 2 ps of that, and the logic carries the 5% derate, so the
+fan-out, add and select lose about 63 ps and get about 355 ps. The add is
+a parallel-prefix network sized by timing. Note that the kit's scan flop
+shows about 35 ps of setup at the slow corner in the placed design, so the
+true figure for fan-out, add and select is nearer 405 ps at the base grade
+and 343 ps at the fast grade. The layout is closed at the fast grade, so
+the fast column is the one that the lanes must meet.
 
 5.5 Stall
 ---------
 
 The stall path has the same frame as the lane path, with the 40 ps select of
-the stalled register in place of the code multiply. That leaves about 417 ps
-for the buffer tree from the stall register's output. The tree is budgeted
-at 380 ps, so the wire from the stall register to its farthest load must stay
-short. Every register that the stall reaches must lie within about 180 µm
-of the stall register, which sits at the centroid of the lane flops. The
-stall register drives a root buffer, and the root drives the trunk of
-section 6.5, whose net is kept on M5 to M7.
+the stalled register in place of the code multiply. The buffer tree from
+the stall register's output therefore gets the time that section 5.4 leaves
+for the fan-out, add and select, about 417 ps at the base grade and about
+355 ps at the fast grade. At the base grade the tree was budgeted at
+380 ps, which kept every register that the stall reaches within about
+180 µm of the stall register. That budget does not fit the fast grade. The
+tree is budgeted to fit instead, with the same 37 ps held back, which gives
+about 317 ps.
 
-5.6 Supply Drop
+The reach shrinks with the budget. The delay of a repeated trunk grows in
+proportion to its length, so 180 µm × 317/380 gives a reach of about
+150 µm. The root and leaf buffers take a part of the delay that does not
+shrink with the length, so the reach of a layout can be shorter than this,
+and the stall slack report of each layout decides. The budgets of both
+grades are listed below.
+
+==================================  ===============  ===============
+Item                                Base grade       Fast grade
+==================================  ===============  ===============
+time left for the tree              about 417 ps     about 355 ps
+tree budget                         380 ps           about 317 ps
+held back                           about 37 ps      about 37 ps
+reach from the stall register       about 180 µm     about 150 µm
+==================================  ===============  ===============
+
+The layout is closed at the fast grade, so every register that the stall
+reaches must lie within about 150 µm of the stall register, which sits at
+the centroid of the lane flops. The stall register drives a root buffer,
+and the root drives the trunk of section 6.5, whose net is kept on M5 to
+M7. The stall stays one registered net that every register obeys in the
+next cycle, with no timing exception at either grade.
+
+5.6 Accumulate Loop and Snapshot Read
+-------------------------------------
+
+Each lane's accumulate stays a single-cycle loop at both grades. The loop
+runs from the accumulator through the add and the shift select back into
+the accumulator. It starts and ends at the same flop and has neither the
+fan-out nor the code multiply of section 5.4, so that budget covers it.
+
+The snapshot read keeps its six edges (section 4.1). Every edge is used, so
+no stage can be added for the faster clock, and the path between each pair
+of edges must fit one period of the grade. The first path runs from the
+macro's clock through its read access and the select along the macro row
+into the reader's word register. The macro's clock arrives after the mean
+register arrival by its offset (section 7.1), and that offset counts against
+each read in full. A later macro clock in turn adds to the setup of the
+writes into the macro and takes from their hold, so the offset is set from
+the read and write slacks together. At the fast grade every read has
+67.89 ps less than at the base grade.
+
+5.7 Port Skew
+-------------
+
+The port budgets are counted from the mean clock arrival at the registers,
+so a port register that is clocked away from the mean spends part of its
+budget. Sign-off's ``clocks`` group therefore holds the registers on port
+paths within 5% of the period from that mean, with a floor of 30 ps. The
+bound follows the grade, as listed below.
+
+=====  =========  ==========
+Grade  Period     Port skew
+=====  =========  ==========
+base   678.83 ps  33.9 ps
+fast   610.94 ps  30.5 ps
+=====  =========  ==========
+
+The port registers of the capture, the result skid slice and the peak list
+are held within about 25 ps of the mean, which meets the fast grade's bound
+and so the base grade's on the same layout.
+
+5.8 Supply Drop
 ---------------
 
 The static drop on each rail (``VDD`` and ``VSS``) must stay within 3% of the
@@ -547,6 +707,12 @@ By the estimate of the design review, the lane array draws about 40 mW, or
 2.9 W/mm² at 0.6 density. A mesh fed at single points 50 µm apart would drop
 about 4.9% there, so the feeds are modelled as bump footprints on the M9
 straps (section 6.4) and the lanes are held near 0.5 density.
+
+The workload runs at the clock of the grade, so the fast grade draws more
+power and sets the drop of the one layout. The 3% limit and the target of
+2.0% hold at both grades. The macro clock gates and their feed buffers
+stand on rail lines of their own, so that no two of them load one rail
+line side by side (section 7.1).
 
 6. Floorplan
 ============
@@ -812,19 +978,26 @@ counts against sections 5.4 and 5.5. The macro clock gates are taken off the
 clock before the tree is built, because a separate macro tree would arrive
 much earlier than the register tree and cost hold buffers on every macro
 input. Afterwards each gate is placed beside its macro and fed by a clock
-buffer of its own, which stands beside the driver of a register tree net
-within 100 µm of the gate. The tree net so carries one more input on a
-short stub, and the buffer drives the wire to the gate. That wire and the
-gate's wire to the macro are routed on M5 to M7. The timer picks the net
+buffer of its own from a register tree net whose driver stands within 100 µm
+of the gate. The tree net so carries one more input, and the buffer drives
+the wire to the gate. Each gate and each feed buffer is placed in the row
+nearest its place, under a pair of M5 supply straps whose via stacks feed
+it, on rail lines that no other gate or feed within 20 µm uses, and is held
+FIRM. In release 1.2 legalization set feed buffers side by side beside the
+tree driver, which made them the worst ``VDD`` drop point. The feed wire and
+the gate's wire to the macro are routed on M5 to M7. The timer picks the net
 once the tree stands, so that each macro's clock arrives 20 ± 15 ps after
 the mean register arrival at SS where the nets allow. The gate takes about
-30 ps more than a leaf buffer, and the L5 snapshot macros' clock pins lie
-41 to 92 µm from the nearest row, so a gate hung on its nearest leaf's
-input net clocked its macro up to 194 ps late, which took the reads' setup
-margin. A late macro clock helps hold on the macro inputs, and the ECO
-repairs hold on writes into the macros with a 14 ps margin. The port
-budgets are counted from the mean clock arrival at the registers, so the
-constraints are read again once the tree stands. Hold is repaired at the fast corner, and the macro
+30 ps more than a leaf buffer, and the L5 snapshot macros' clock pins lie 41
+to 92 µm from the nearest row, so a gate hung on its nearest leaf's input
+net clocked its macro up to 194 ps late, which took the reads' setup margin.
+A late macro clock takes from the hold of the writes into the macros, so the
+ECO repairs hold on those writes with a hold uncertainty of 30 ps at the
+macro clock pins, 22 ps beyond the clock's 8 ps. Release 1.2 kept 14 ps,
+which the routing of the ECO's repairs spent once the feed buffers were set
+by the rule above (design review, SG-2). The port budgets are counted from
+the mean clock arrival at the registers, so the constraints are read again
+once the tree stands. Hold is repaired at the fast corner, and the macro
 inputs need about 50 ps of hold.
 
 The tree builder spends skew on setup up to its bound, and routing adds to
@@ -854,8 +1027,8 @@ Port              Synchronizer         Clock          Registered copies
 ================  ===================  =============  =====================================
 
 The reset ports reach only the first synchronizer stage. That path is bounded
-to one core period and has no hold check, because the port may change at any
-time.
+to one functional core period of the grade, in both modes, and has no hold
+check, because the port may change at any time.
 
 7.3 Crossings
 -------------
@@ -875,8 +1048,9 @@ Synchronizer                    Into          Signal
 
 The command and setup words of the station, and the status and outcome words
 of the core, are held while the request or acknowledge is high. Paths between
-the clocks are bounded to one core period without hold, which keeps every
-bit of a held word within one core cycle.
+the clocks are bounded to one functional core period of the grade, in both
+modes and without hold, which keeps every bit of a held word within one
+core cycle.
 
 7.4 Scan
 --------
@@ -921,7 +1095,10 @@ Unit                Gates  Gated registers
 ============================
 
 The block is verified against a Python reference model with a self-checking
-testbench, and signed off with the installed sign-off command configured in
-``signoff/amphibole_acq.toml``. The project's own checks cover the targets that
-the command does not measure. The Amphibole-ACQ verification document gives
-the runs, the checks, their results and what has not been run.
+testbench, and signed off with the installed sign-off command, configured
+once for each speed grade (section 1). Each grade has its own design
+description, which gives the testbench its clock period and the power check
+its workload period. The project's own checks cover the targets that the
+command does not measure, each at the period of the grade it is run for. The
+Amphibole-ACQ verification document gives the runs, the checks, their
+results and what has not been run.
