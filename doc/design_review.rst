@@ -517,3 +517,110 @@ section 3.7, lists the register group gates of DR-31 with their checks.
      - sign-off's ``clocks``, ``slack`` and ``electrical`` checks and the
        own skew check on the release layout and on the revision 1.3 build
        (run record 17, sections 10 to 12)
+
+8. Speed Grade of Release 1.3
+=============================
+
+The plan for the fast grade of release 1.3 (specification, section 1) was
+reviewed with the requirements, the limits of both grades and the design of
+release 1.2. Each finding below was shown with a failing case, and the RTL
+change that the first timing at the fast grade called for is listed with
+them as DR-34. Their results are in run record 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Resolution
+     - Covered by
+   * - SG-1
+     - The first plan for the grade stated no margins. It gave estimates
+       of +22 ps for the stall and +15 ps for the broadcast and kept the
+       ECO's hold targets, with which the revision 1.3 build of release 1.2
+       (E37) held +3.2 ps at FF, under release 1.1's +8.3 ps.
+     - high
+     - Setup at SS is at least zero at 610.94 ps with the 20 ps uncertainty
+       and OCV, and hold at FF keeps at least +8.3 ps unless a run record
+       gives the reason, because hold does not depend on the period. Not
+       accepted: the setup margin of +25.6 ps at the fast grade, because
+       the uncertainty carries the margin and the base grade on the same
+       GDS gains about 68 ps (specification, section 1).
+     - sign-off's ``slack`` group on the release run and on a ``REV``-flip
+       build
+   * - SG-2
+     - The drop lever is the rule that missed hold. Trial E38 of release
+       1.2 set the macro clock feeds off shared rail lines, and the routing
+       of the ECO's repairs spent the 14 ps of hold kept on macro writes,
+       leaving a capture write into an L1 snapshot bank 0.04 ps short. Hold
+       does not depend on the period, so one GDS would fail both grades.
+     - high
+     - The feed buffers are placed by the gates' rule, in the nearest row
+       under a pair of M5 straps, on rail lines that no other gate or feed
+       within 20 µm uses, and held FIRM. The ECO's hold uncertainty on
+       macro writes rises from 22 to 30 ps, which keeps 22 ps beyond the
+       clock's 8 ps in place of 14 (specification, section 7.1).
+     - sign-off's ``slack`` and ``ir`` checks on the release build and on
+       a ``REV``-flip build
+   * - SG-3
+     - The period changed only in ``create_clock``. The design description
+       gave the testbench and the power check the base period, three
+       crossing bounds were written as 678.83 ps, and the own stall, skew
+       and port checks and the rehearsal read the base grade, so the fast
+       configuration would have judged power on a 678.83 ps workload
+       against a 610.94 ps SDC and reported the stall at the base period.
+     - high
+     - The period follows the grade wherever it is used. Each grade has a
+       design description, the SDC takes the grade from ``ACQ_GRADE`` and
+       bounds the crossings by one functional period in both modes, the
+       limits of both grades carry ``max_delay_ns``, the own checks read
+       the period of the grade, and the rehearsal has a configuration for
+       each grade. The
+       rehearsal's step from 0x0103 to 0x0104 flips three tie pairs
+       (specification, sections 2 and 8).
+     - sign-off's ``power`` check in each configuration, and the own
+       checks' reports naming their period
+   * - SG-4
+     - Sign-off's ``clocks`` group allows port registers 5% of the period
+       from the mean arrival, 33.9 ps at the base grade and 30.5 ps at the
+       fast grade. F20 stood at 24.9 ps, and this item failed more often
+       than any other in earlier builds (35.7 to 48.1 ps).
+     - medium
+     - The layout recipe holds the port registers of the capture, the
+       result skid slice and the peak list within about 25 ps of the mean
+       (specification, section 5.7).
+     - sign-off's ``clocks`` group on every trial layout, and the port
+       skew figure of each run record
+   * - SG-5
+     - The first plan allowed a registered copy or a retimed stage on any
+       long path. A copy of the stall register is no longer one registered
+       net, a stage in the snapshot read exceeds its six edges, all of
+       which are used, and a stage on the code taps misaligns them.
+     - medium
+     - RTL changes apply only outside the stall, the accumulate loop, the
+       read pipeline and the code line. Those get physical levers only:
+       the placement of the stall register and its trunk, lane density,
+       sizing and SLVT on the stall tree and the lane adders, and more
+       broadcast copies at the same stage (specification, sections 5.4
+       to 5.6).
+     - the locked bench bit for bit on every RTL change, and the stall
+       slack and lane skew reports
+   * - DR-34
+     - At 610.94 ps the worst path ran from the sequencer's
+       ``u_seq.setup_shift`` across the die to the rounding adders
+       ``u_combine.g_round[*].u_round.biased``. It held +44.5 ps at the
+       base grade in F20, about −23 ps at the fast period. The path from
+       ``u_seq.setup_k`` to ``u_cfar.part_high`` held +42.6 ps at the
+       placement of the first fast trial.
+     - high
+     - ``setup_shift`` (``DETECT[3:0]``) and ``setup_k``
+       (``DETECT[15:8]``) are no longer registers of the sequencer. The
+       combiner and the CFAR each load their own from the ``DETECT`` word
+       under the load condition of the other search registers, the accepted
+       start (``setup_load``), so each holds exactly the value that the
+       sequencer's register held, in every cycle. ``REV`` moves to
+       0x00000103 (specification, sections 3.6, 3.7 and 4.4).
+     - the locked bench bit for bit on the new RTL, the equivalence check
+       of the netlist, and sign-off's ``rtl`` check
