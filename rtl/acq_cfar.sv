@@ -10,7 +10,8 @@ module acq_cfar #(
     input  logic         rst,
     input  logic         scan_en,
     input  logic         abort,
-    input  logic [7:0]   setup_k,
+    input  logic         setup_load,
+    input  logic [7:0]   detect_k,
 
     input  logic         row_write,
     input  logic         row_bank,
@@ -62,6 +63,19 @@ module acq_cfar #(
         .test_enable (scan_en),
         .gated_clk   (work_clk)
     );
+
+    // ------------------------------------------------------------------------
+    // Threshold multiplier
+    // ------------------------------------------------------------------------
+
+    // The multiplier is loaded here with the search registers at the start,
+    // so that the threshold products see a register beside them.
+    logic [7:0]   setup_k;
+
+    always_ff @(posedge clk) begin
+        if (setup_load)
+            setup_k <= detect_k;
+    end
 
     // ------------------------------------------------------------------------
     // Row setup

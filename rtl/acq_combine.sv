@@ -16,7 +16,8 @@ module acq_combine #(
     input  logic [4:0]   pass_bin,
     input  logic [14:0]  pass_cell0,
     input  logic         pass_last,
-    input  logic [3:0]   setup_shift,
+    input  logic         setup_load,
+    input  logic [3:0]   detect_shift,
 
     output logic         l5_read_request,
     output logic         l5_read_bank,
@@ -226,6 +227,19 @@ module acq_combine #(
     assign l5_read_request = (state == READ_L5);
     assign l5_read_bank    = row_done_bank;
     assign l5_read_address = cell_index;
+
+    // ------------------------------------------------------------------------
+    // Detection shift
+    // ------------------------------------------------------------------------
+
+    // The shift is loaded here with the search registers at the start, so
+    // that the rounding adders see a register beside them.
+    logic [3:0]         setup_shift;
+
+    always_ff @(posedge clk) begin
+        if (setup_load)
+            setup_shift <= detect_shift;
+    end
 
     // ------------------------------------------------------------------------
     // Rounding

@@ -16,7 +16,6 @@ module acq_seq #(
     input  logic [22:0]    setup_code,
     input  logic [23:0]    setup_window,
     input  logic [12:0]    setup_doppler,
-    input  logic [15:0]    setup_detect,
     output logic [3:0]     cmd_outcome,
     output logic [2:0]     status_state,
     output logic           status_snapshot,
@@ -57,8 +56,7 @@ module acq_seq #(
     // Back end
     output logic           search_start,
     output logic           abort,
-    output logic [3:0]     setup_shift,
-    output logic [7:0]     setup_k,
+    output logic           setup_load,
     output logic           pass_done,
     output logic [4:0]     pass_bin,
     output logic [14:0]    pass_cell0,
@@ -394,9 +392,11 @@ module acq_seq #(
         first_cell  <= setup_window[14:0];
         first_bin   <= setup_doppler[4:0];
         last_bin    <= setup_doppler[12:8];
-        setup_shift <= setup_detect[3:0];
-        setup_k     <= setup_detect[15:8];
     end
+
+    // The detection setup is held in its consumers, which load it with the
+    // other search registers.
+    assign setup_load = start_accept;
 
     assign code_g2_initial = code_setup[9:0];
     assign code_xb_initial = code_setup[22:10];

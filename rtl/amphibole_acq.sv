@@ -363,8 +363,7 @@ module amphibole_acq #(
     logic [15:0]    status_passes;
     logic           search_start;
     logic           abort;
-    logic [3:0]     setup_shift;
-    logic [7:0]     setup_k;
+    logic           setup_load;
     logic           pass_done;
     logic [4:0]     pass_bin;
     logic [14:0]    pass_cell0;
@@ -384,7 +383,6 @@ module amphibole_acq #(
         .setup_code       (setup_code),
         .setup_window     (setup_window),
         .setup_doppler    (setup_doppler),
-        .setup_detect     (setup_detect),
         .cmd_outcome      (cmd_outcome),
         .status_state     (status_state),
         .status_snapshot  (status_snapshot),
@@ -413,8 +411,7 @@ module amphibole_acq #(
         .dump_ms          (dump_ms),
         .search_start     (search_start),
         .abort            (abort),
-        .setup_shift      (setup_shift),
-        .setup_k          (setup_k),
+        .setup_load       (setup_load),
         .pass_done        (pass_done),
         .pass_bin         (pass_bin),
         .pass_cell0       (pass_cell0),
@@ -517,7 +514,8 @@ module amphibole_acq #(
         .pass_bin         (pass_bin),
         .pass_cell0       (pass_cell0),
         .pass_last        (pass_last),
-        .setup_shift      (setup_shift),
+        .setup_load       (setup_load),
+        .detect_shift     (setup_detect[3:0]),
         .l5_read_request  (l5_read_request),
         .l5_read_bank     (l5_read_bank),
         .l5_read_address  (l5_read_address),
@@ -552,7 +550,8 @@ module amphibole_acq #(
         .rst            (rst_back),
         .scan_en        (scan_en),
         .abort          (abort),
-        .setup_k        (setup_k),
+        .setup_load     (setup_load),
+        .detect_k       (setup_detect[15:8]),
         .row_write      (row_write),
         .row_bank       (row_bank),
         .row_address    (row_address),
