@@ -143,11 +143,13 @@ export MACRO_GATES_PER_NET    = 2
 # (post_cts.tcl): the macro's clock is to arrive MACRO_CLOCK_TARGET ps after
 # the mean register at SS, within MACRO_CLOCK_BAND ps where the nets allow.
 # A gate on a leaf's input net clocked its macro 26 to 190 ps late, which
-# took the reads' setup margin.
+# took the reads' setup margin. At the fast grade the reads from the L5
+# snapshot banks bound setup with the target at 20 ps (+15.3 ps in trial
+# G2), while writes into the macros kept over 45 ps, so the target is 5 ps.
 export MACRO_FEED_BUFFER      = BUFx12f_ASAP7_75t_L
 export MACRO_FEED_REACH       = 100
 export MACRO_FEED_ROUNDS      = 5
-export MACRO_CLOCK_TARGET     = 20
+export MACRO_CLOCK_TARGET     = 5
 export MACRO_CLOCK_BAND       = 15
 
 # Port budgets follow the tree, so the constraints are read again once it
@@ -181,15 +183,19 @@ export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/notch_clearance.tcl
 # ----------------------------------------------------------------------------
 
 # Margins of the timing repair on the routed database (flow/eco.tcl), in ps.
-# Hold is mended only where it misses on extracted parasitics, since a 10 ps
-# margin padded 2,344 paths that sign-off passes. Writes into the macros,
-# whose clocks arrive up to 50 ps after the registers', keep 14 ps of hold
-# beyond the clock's 8 ps of hold uncertainty. Setup is mended on the paths
-# under 40 ps. With 30 ps, a read from an L5 snapshot macro came out at
-# 26.8 ps in sign-off.
+# Setup is mended on the paths under 40 ps. With 30 ps, a read from an L5
+# snapshot macro came out at 26.8 ps in sign-off. Hold is mended on the ends
+# under 10 ps on extracted parasitics, and only on those (HOLD_REPAIR_TCL),
+# so that sign-off keeps release 1.1's +8.3 ps at FF: trial G2 held +7.7 ps
+# with no margin. Writes into the macros, whose clocks arrive up to 45 ps
+# after the registers', take a hold uncertainty of 20 ps in place of 8 ps,
+# so that with the margin they keep 30 ps. The trial E38 of release 1.2,
+# which kept 14 ps beyond the 8 ps, spent them in the routing of the ECO's
+# repairs and missed hold by 0.04 ps.
 export ECO_SETUP_MARGIN           = 40
-export ECO_HOLD_MARGIN            = 0
-export ECO_MACRO_HOLD_UNCERTAINTY = 22
+export ECO_HOLD_MARGIN            = 10
+export ECO_MACRO_HOLD_UNCERTAINTY = 20
+export HOLD_REPAIR_TCL            = $(ROOT_DIR)/tools/hold_repair.tcl
 
 # Percent of the slew limit kept in hand by the last design rule repair
 export ECO_SLEW_MARGIN            = 15

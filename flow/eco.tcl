@@ -130,7 +130,8 @@ if {[llength $macro_clock_pins] != 17} {
     error "eco.tcl: [llength $macro_clock_pins] macro clock pins found, 17 expected"
 }
 set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+source $::env(HOLD_REPAIR_TCL)
+eco_hold_repair $::env(ECO_HOLD_MARGIN)
 unset_clock_uncertainty -hold $macro_clock_pins
 
 # The design rules are mended once more after the hold buffers, with a

@@ -322,8 +322,56 @@ foreach net [$block getNets] {
 }
 puts "post_cts.tcl: [llength $tree_nets] register tree nets"
 
-# Connects a feed buffer to a tree net and sets it down on the net's driver.
-# Legalization then moves it next to the driver.
+# Connects a feed buffer to a tree net and sets it down next to the net's
+# driver, by the gates' rule: in the nearest row under an M5 strap pair, on
+# rail lines that no macro clock gate or other feed within
+# MACRO_GATE_RAIL_SPACE um uses, and FIRM. The feeds switch at every edge,
+# and in F20, where legalization set them down, two feeds on one tap stood
+# side by side and gave the block's worst VDD drop (1.74%).
+proc feed_site {buffer x y} {
+    set width [[$buffer getMaster] getWidth]
+    set others {}
+    set boxes $::feed_fixed
+    dict for {name spot} $::feed_spots {
+        if {$name ne [$buffer getName]} {
+            lassign $spot fx fy
+            lappend others [list $fx $fy]
+            lappend boxes [list $fx $fy [expr {$fx + $width}] [expr {$fy + $::feed_row_h}]]
+        }
+    }
+    set placed [concat $::feed_gates $others]
+    set candidates {}
+    foreach row $::feed_rows {
+        lassign $row row_x0 row_x1 row_y orient
+        if {abs($row_y - $y) > $::feed_row_window} {
+            continue
+        }
+        foreach centre $::feed_straps {
+            if {abs($centre - $x) > $::feed_row_window} {
+                continue
+            }
+            set site_x [expr {$centre - $width / 2}]
+            set site_x [expr {$row_x0 + (($site_x - $row_x0) / $::feed_site_w) * $::feed_site_w}]
+            if {$site_x < $row_x0 || $site_x + $width > $row_x1} {
+                continue
+            }
+            lappend candidates [list [expr {abs($site_x - $x) + abs($row_y - $y)}] $site_x $row_y $orient]
+        }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance site_x site_y orient
+        if {[overlaps_fixed $boxes $site_x $site_y [expr {$site_x + $width}] [expr {$site_y + $::feed_row_h}]]} {
+            continue
+        }
+        if {[shares_rail $placed $site_x $site_y $::feed_row_h $::feed_rail_space]} {
+            continue
+        }
+        dict set ::feed_spots [$buffer getName] [list $site_x $site_y]
+        return [list $site_x $site_y $orient]
+    }
+    error "post_cts.tcl: no place for [$buffer getName] near ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+
 proc feed_at {buffer net} {
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
@@ -331,9 +379,27 @@ proc feed_at {buffer net} {
     }
     $input connect $net
     lassign [[net_driver $net] getLocation] x y
-    $buffer setLocation $x $y
+    lassign [feed_site $buffer $x $y] site_x site_y orient
     $buffer setPlacementStatus PLACED
+    $buffer setOrient $orient
+    $buffer setLocation $site_x $site_y
+    $buffer setPlacementStatus FIRM
 }
+
+# What the feeds' sites are chosen from
+set ::feed_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend ::feed_rows [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient]]
+}
+set ::feed_straps      $strap_pairs
+set ::feed_fixed       $fixed_boxes
+set ::feed_gates       $placed_gates
+set ::feed_spots       [dict create]
+set ::feed_row_h       $row_h
+set ::feed_site_w      $site_w
+set ::feed_rail_space  $rail_space
+set ::feed_row_window  [expr {round(30 * $units)}]
 
 set feed_master [[ord::get_db] findMaster $::env(MACRO_FEED_BUFFER)]
 if {$feed_master eq "NULL"} {
