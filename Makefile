@@ -35,8 +35,16 @@ synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 
 # Each run empties its own out folder, so every partial run gets its own.
+SIGNOFF_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_fast.toml signoff/rehearsal.toml signoff/rehearsal_fast.toml
+
 check-config:
-	signoff validate $(SIGNOFF)
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff validate $$config || exit 1; \
+	done
+
+# The design descriptions and configurations of the two grades agree.
+grade-check:
+	python3 scripts/check_grades.py
 
 check-design:
 	signoff run $(SIGNOFF) --only lock,design --out build/signoff_design
@@ -227,4 +235,4 @@ power-study: power-classes power-gating power-tree power-flavors power-drop
 clean:
 	rm -rf build/*
 
-.PHONY: signoff signoff-synth signoff-flow signoff-run $(addprefix signoff-,$(SIGNOFF_CHECKS)) clean
+.PHONY: signoff signoff-synth signoff-flow signoff-run $(addprefix signoff-,$(SIGNOFF_CHECKS)) check-config grade-check clean

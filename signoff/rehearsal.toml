@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # rehearsal.toml
-# Sign-off of the metal-only change rehearsal
+# Sign-off of the metal-only change rehearsal, base grade
 # ----------------------------------------------------------------------------
 
 include  = ["signoff/amphibole_acq.limits.toml"]
@@ -31,3 +31,17 @@ name = "fakeram7_256x32"
 [frozen]
 start = "build/rehearsal/metal_fix_start.def"
 keep  = ["base_layers", "pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/amphibole_acq.sdc"]
+vars = { ACQ_MODE = "func", ACQ_GRADE = "base" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/amphibole_acq.sdc"]
+vars = { ACQ_MODE = "shift", ACQ_GRADE = "base" }
