@@ -7,9 +7,29 @@ TOP       := amphibole_acq
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILE  := constraints/amphibole_acq.sdc
 MACROS    := fakeram7_256x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32
-SIGNOFF   := signoff/$(TOP).toml
 
 all: synth
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# GRADE sets the functional period that the constraints read (ACQ_GRADE),
+# the design description that gives the bench its clock, and the sign-off
+# configuration. The layout is closed at the fast grade and signed off at
+# both, so the build steps of make signoff take LAYOUT_GRADE.
+GRADE        ?= fast
+LAYOUT_GRADE := fast
+GRADES       := fast base
+ifeq ($(filter $(GRADES),$(GRADE)),)
+$(error GRADE must be fast or base, not '$(GRADE)')
+endif
+
+GRADE_SUFFIX      = $(if $(filter fast,$(1)),_fast)
+DESIGN           := design$(call GRADE_SUFFIX,$(GRADE)).json
+SIGNOFF_NAME     := $(TOP)$(call GRADE_SUFFIX,$(GRADE))
+SIGNOFF          := signoff/$(SIGNOFF_NAME).toml
+export ACQ_GRADE := $(GRADE)
 
 # ----------------------------------------------------------------------------
 # Tool command lines and layout flow
@@ -73,7 +93,7 @@ define run_steps
 		$(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; \
 		status=$$?; \
 		seconds=$$(( $$(date +%s) - start )); \
-		grep -hE '^(SIGNOFF|FLOW_CHECK|RESET_CHECK|CLEAR_DUMP|BENCH|SCAN_SHIFT|SPARE_CHECK|HANDOFF|EQUIVALENCE|VT_SHARE|CLOCK_SKEW|STALL_SLACK|WORST_PATHS|ROW_ORIGIN|ABSTRACT|MODEL)|Verdict|^[0-9]+ passed|FAIL' $(1)/$$step.log | tail -n 8; \
+		grep -hE '^(SIGNOFF|FLOW_CHECK|RESET_CHECK|CLEAR_DUMP|BENCH|SCAN_SHIFT|SPARE_CHECK|HANDOFF|EQUIVALENCE|VT_SHARE|CLOCK_SKEW|STALL_SLACK|WORST_PATHS|ROW_ORIGIN|ABSTRACT|MODEL|GRADE_CHECK)|Verdict|^[0-9]+ passed|FAIL' $(1)/$$step.log | tail -n 8; \
 		if [ $$status -eq 0 ]; then \
 			echo "STEP $$step PASS $$seconds s" | tee -a $(1)/steps.txt; \
 		else \
@@ -97,7 +117,7 @@ CI_DIR         := build/ci
 CI_FLOW_STAGES ?= flow-place flow-cts flow-route flow-finish flow-eco
 CI_DATABASE    ?= $(ECO_RESULTS)/6_final.odb
 CI_PLACED      ?= $(FLOW_RESULTS)/3_6_place_repair_timing
-CI_STEPS       := ci-model ci-reset ci-clear-dump ci-macro-gate ci-function ci-synth ci-flow ci-early \
+CI_STEPS       := ci-model ci-grade ci-reset ci-clear-dump ci-macro-gate ci-function ci-synth ci-flow ci-early \
                   ci-floorplan ci-flow-check ci-equivalence
 
 ci:
@@ -108,6 +128,9 @@ ci-steps:
 
 ci-model:
 	python3 model/test_model.py
+
+ci-grade:
+	$(MAKE) grade-check
 
 ci-reset:
 	$(MAKE) reset-check-rtl
@@ -189,30 +212,45 @@ ci-equivalence:
 SIGNOFF_DIR         := build/signoff_full
 SIGNOFF_FLOW_TARGET ?= flow
 SIGNOFF_ECO_TARGET  ?= $(if $(shell grep -s '^flow-eco:' flow/flow.mk),flow-eco)
-SIGNOFF_CHECKS      := vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist clear-dump-check \
-                       macro-gate-check \
-                       scan-shift flow-check spare-check row-origin-proof worst-paths
 SIGNOFF_SETTINGS    := FINAL_DEF=$(ECO_RESULTS)/6_final.def \
                        RESET_NETLIST=build/signoff/$(TOP)/layout/final.v
+
+# Checks that read the period run at each grade, into folders of their own.
+# The others do not depend on the grade and run once.
+SIGNOFF_GRADED_CHECKS := clock-skew stall-slack worst-paths
+SIGNOFF_CHECKS        := vt-share reset-check-rtl reset-check-netlist clear-dump-check macro-gate-check \
+                         scan-shift flow-check spare-check row-origin-proof grade-check
+SIGNOFF_STEPS         := $(addprefix signoff-run-,$(GRADES)) \
+                         $(foreach check,$(SIGNOFF_GRADED_CHECKS),$(addprefix signoff-$(check)-,$(GRADES))) \
+                         $(addprefix signoff-,$(SIGNOFF_CHECKS))
 
 signoff:
 	mkdir -p build
 	$(call run_steps,$(SIGNOFF_DIR)/build,signoff-synth signoff-flow $(SIGNOFF_ECO_TARGET),1)
-	$(call run_steps,$(SIGNOFF_DIR)/checks,signoff-run $(addprefix signoff-,$(SIGNOFF_CHECKS)) handoff,0)
+	$(call run_steps,$(SIGNOFF_DIR)/checks,$(SIGNOFF_STEPS) handoff,0)
 
 signoff-synth:
-	$(MAKE) synth
+	$(MAKE) synth GRADE=$(LAYOUT_GRADE)
 
 signoff-flow:
-	$(MAKE) $(SIGNOFF_FLOW_TARGET)
+	$(MAKE) $(SIGNOFF_FLOW_TARGET) GRADE=$(LAYOUT_GRADE)
 
-# Nothing else runs beside the checks, so they take 12 of the 15 cores.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
+# Both configurations judge the same layout one after the other, fast grade
+# first, each with 12 jobs. A whole run takes about an hour and up to 36 GB,
+# so two side by side could together pass the machine's 48 GB and lose a
+# check to the memory limit. SIGNOFF_ARGS=--record renews the rows of each
+# configuration in runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 signoff-run:
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+$(addprefix signoff-run-,$(GRADES)):
+	$(MAKE) signoff-run GRADE=$(patsubst signoff-run-%,%,$@)
+
+$(foreach check,$(SIGNOFF_GRADED_CHECKS),$(addprefix signoff-$(check)-,$(GRADES))):
+	$(MAKE) $(SIGNOFF_SETTINGS) GRADE=$(lastword $(subst -, ,$@)) \
+	    $(patsubst signoff-%-$(lastword $(subst -, ,$@)),%,$@)
 
 $(addprefix signoff-,$(SIGNOFF_CHECKS)):
 	$(MAKE) $(SIGNOFF_SETTINGS) $(patsubst signoff-%,%,$@)
@@ -235,4 +273,4 @@ power-study: power-classes power-gating power-tree power-flavors power-drop
 clean:
 	rm -rf build/*
 
-.PHONY: signoff signoff-synth signoff-flow signoff-run $(addprefix signoff-,$(SIGNOFF_CHECKS)) check-config grade-check clean
+.PHONY: signoff signoff-synth signoff-flow signoff-run $(SIGNOFF_STEPS) check-config grade-check clean

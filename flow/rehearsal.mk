@@ -8,7 +8,7 @@
 # that fails does not stop the target, so that the verdict is always
 # printed, from what the steps leave in the folder.
 REHEARSAL_DIR     := build/rehearsal
-REHEARSAL_CONFIG  := signoff/rehearsal.toml
+REHEARSAL_CONFIG  := signoff/rehearsal$(call GRADE_SUFFIX,$(GRADE)).toml
 REHEARSAL_THREADS := 4
 
 # Minor revision bit 0 flips (REV 1.2 to 1.3), and a spare buffer goes in
