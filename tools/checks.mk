@@ -3,7 +3,8 @@
 # Simulator command lines of the project's checks
 # ============================================================================
 
-# The top Makefile sets TOP, RTL_FILES and SYNTH_NETLIST.
+# The top Makefile sets TOP, RTL_FILES, SYNTH_NETLIST and DESIGN, the design
+# description of the speed grade.
 
 CHECKS_DIR     := build/checks
 CELL_MODELS    := $(CHECKS_DIR)/cells/cells.f
@@ -97,23 +98,23 @@ macro-gate-check: $(CELL_MODELS)
 # One run of the top-level bench
 # ----------------------------------------------------------------------------
 
-# BENCH_TEST picks the run of design.json with that +test=, and BENCH_ARGS,
-# where given, stands instead of its plusargs. The first clock's period is
-# added last, as sign-off does.
+# BENCH_TEST picks the run of the grade's design description with that
+# +test=, and BENCH_ARGS, where given, stands instead of its plusargs. The
+# first clock's period of that description is added last, as sign-off does.
 BENCH_TEST    ?=
 BENCH_ARGS    ?=
 BENCH_DIR     := $(CHECKS_DIR)/bench/$(or $(BENCH_TEST),args)
-BENCH_FILES   = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_PERIOD  = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_FILES   = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['bench']['files']))")
+BENCH_PERIOD  = $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['clocks'][0]['period_ns'])")
 
 bench-run: $(CELL_MODELS)
 	@mkdir -p $(BENCH_DIR)
 	@args='$(BENCH_ARGS)'; \
 	if [ -z "$$args" ]; then \
-	    args=$$(python3 -c "import json; runs = [run for run in json.load(open('design.json'))['bench']['plusargs'] if '+test=$(BENCH_TEST)' in run.split()]; print(runs[0] if len(runs) == 1 else '')"); \
+	    args=$$(python3 -c "import json; runs = [run for run in json.load(open('$(DESIGN)'))['bench']['plusargs'] if '+test=$(BENCH_TEST)' in run.split()]; print(runs[0] if len(runs) == 1 else '')"); \
 	fi; \
 	if [ -z "$$args" ]; then \
-	    echo "BENCH FAIL no single run +test=$(BENCH_TEST) in design.json, and no BENCH_ARGS"; \
+	    echo "BENCH FAIL no single run +test=$(BENCH_TEST) in $(DESIGN), and no BENCH_ARGS"; \
 	    exit 1; \
 	fi; \
 	echo "plusargs $$args +period_ns=$(BENCH_PERIOD)"; \
