@@ -3,20 +3,24 @@
 # Timing and cell checks on the routed layout
 # ============================================================================
 
-# The top Makefile sets TOP. FINAL_DEF is the routed layout that sign-off
-# reads, and its parasitics folder holds one CORNER.spef for each corner.
+# The top Makefile sets TOP, GRADE and SIGNOFF_NAME. FINAL_DEF is the routed
+# layout that sign-off reads, and the parasitics folder of the grade's
+# sign-off run holds one CORNER.spef for each corner.
 
 FINAL_DEF         ?= build/flow/orfs/results/asap7/$(TOP)/eco/6_final.def
-FINAL_PARASITICS  ?= build/signoff/$(TOP)/parasitics
+FINAL_PARASITICS  ?= build/signoff/$(SIGNOFF_NAME)/parasitics
+TIMING_WORK       ?= build/checks/grade_$(GRADE)
 
 vt-share:
 	python3 scripts/vt_share.py $(FINAL_DEF)
 
 clock-skew:
-	python3 scripts/timing_check.py clock_skew --def $(FINAL_DEF) --parasitics $(FINAL_PARASITICS)
+	python3 scripts/timing_check.py clock_skew --grade $(GRADE) --def $(FINAL_DEF) \
+	    --parasitics $(FINAL_PARASITICS) --work $(TIMING_WORK)
 
 stall-slack:
-	python3 scripts/timing_check.py stall_slack --def $(FINAL_DEF) --parasitics $(FINAL_PARASITICS)
+	python3 scripts/timing_check.py stall_slack --grade $(GRADE) --def $(FINAL_DEF) \
+	    --parasitics $(FINAL_PARASITICS) --work $(TIMING_WORK)
 
 # The spare pool against its plan and the revision ties against the RTL
 spare-check:
@@ -27,7 +31,7 @@ checks: vt-share clock-skew stall-slack reset-check-rtl reset-check-netlist scan
 
 # The ten worst setup and hold paths of each mode and corner, with their
 # class. It is a report, and fails only where a session gives no result.
-WORST_PATHS_DIR ?= build/checks/worst_paths
+WORST_PATHS_DIR ?= build/checks/worst_paths_$(GRADE)
 
 worst-paths:
 	rm -rf $(WORST_PATHS_DIR)
@@ -35,7 +39,7 @@ worst-paths:
 	pids=""; \
 	for mode in func shift; do \
 		for corner in SS FF; do \
-			CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+			CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_GRADE=$(GRADE) \
 				CHECK_PARASITICS=$(FINAL_PARASITICS)/$$corner.spef CHECK_WORK=$(WORST_PATHS_DIR) \
 				openroad -no_init -exit -threads 2 scripts/worst_paths.tcl \
 				> $(WORST_PATHS_DIR)/$$mode.$$corner.log 2>&1 & \

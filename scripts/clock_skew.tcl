@@ -101,6 +101,46 @@ if {[dict size $stall] != 1} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers of clk_core that capture from an input port or launch to an
+# output port. Clock, reset and scan ports are left out, and so are the
+# ring ports, whose registers are on clk_ring.
+proc port_registers {pins flops} {
+    set found {}
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] != 1} {
+            continue
+        }
+        set name [get_full_name $cell]
+        if {[dict exists $flops $name]} {
+            dict set found $name [dict get $flops $name]
+        }
+    }
+    return $found
+}
+
+set port_inputs  {}
+set port_outputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk_|rst_|scan_)} [get_full_name $port]]} {
+        lappend port_inputs $port
+    }
+}
+foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+        lappend port_outputs $port
+    }
+}
+set capture_flops [port_registers [get_fanout -from $port_inputs -flat -endpoints_only] $core_flops]
+set launch_flops  [port_registers [get_fanin -to $port_outputs -flat -startpoints_only] $core_flops]
+if {[dict size $capture_flops] == 0 || [dict size $launch_flops] == 0} {
+    fail "found [dict size $capture_flops] capture and [dict size $launch_flops] launch registers at the ports"
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -116,6 +156,26 @@ set core_mean [expr {[tcl::mathop::+ {*}[dict values $core_flops]] / [dict size 
 puts ""
 puts [format "stall register %s at %.1f ps" [lindex $stall 0] [lindex $stall 1]]
 puts [format "clk_core flop mean arrival %.1f ps" $core_mean]
+
+# Sign-off's clocks group judges the port registers against 5% of the
+# period, so the figure stands here for reference and sets no verdict.
+set port_reference [expr {0.05 * $period}]
+puts ""
+puts [format "%-28s %6s %12s  %s" "port registers" count "to mean ps" "farthest"]
+foreach {label flops} [list "capture from inputs" $capture_flops "launch to outputs" $launch_flops \
+                           "all port registers" [dict merge $capture_flops $launch_flops]] {
+    set farthest ""
+    set distance -1.0
+    dict for {name time} $flops {
+        if {abs($time - $core_mean) > $distance} {
+            set distance [expr {abs($time - $core_mean)}]
+            set farthest $name
+        }
+    }
+    puts [format "%-28s %6d %12.1f  %s" $label [dict size $flops] $distance $farthest]
+}
+puts [format "port registers up to %.1f ps from the mean, 5%% of the %.2f ps period is %.1f ps (reference only)" \
+    $distance $period $port_reference]
 puts ""
 puts [format "%-44s %9s %9s" "macro clock pin" "arrival" "to mean"]
 dict for {name time} $macro_pins {
@@ -127,6 +187,6 @@ set verdict PASS
 if {$core_skew > $skew_limit || $lane_total > $skew_limit} {
     set verdict FAIL
 }
-puts [format "CLOCK_SKEW %s %s skew %.1f ps over %d clk_core flops, lane skew %.1f ps, limit %.0f ps" \
-    $verdict $corner $core_skew [dict size $core_flops] $lane_total $skew_limit]
+puts [format "CLOCK_SKEW %s %s %s grade at %.2f ps, skew %.1f ps over %d clk_core flops, lane skew %.1f ps, limit %.0f ps" \
+    $verdict $corner $grade $period $core_skew [dict size $core_flops] $lane_total $skew_limit]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

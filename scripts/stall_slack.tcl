@@ -96,6 +96,6 @@ report_checks -from $broadcast -to $accumulators -path_delay min -format full_cl
 
 set worst [tcl::mathfunc::min $stall_setup $stall_hold $feed_setup $feed_hold]
 set verdict [expr {$worst < 0.0 ? "FAIL" : "PASS"}]
-puts [format "STALL_SLACK %s %s stall setup %.1f ps hold %.1f ps over %d endpoints, broadcast setup %.1f ps hold %.1f ps" \
-    $verdict $corner $stall_setup $stall_hold $stall_setup_count $feed_setup $feed_hold]
+puts [format "STALL_SLACK %s %s %s grade at %.2f ps, stall setup %.1f ps hold %.1f ps over %d endpoints, broadcast setup %.1f ps hold %.1f ps" \
+    $verdict $corner $grade $period $stall_setup $stall_hold $stall_setup_count $feed_setup $feed_hold]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

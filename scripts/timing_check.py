@@ -24,6 +24,8 @@ parser.add_argument("--placement", action="store_true",
                     help="estimate parasitics from placement, for a layout that is not yet routed")
 parser.add_argument("--ideal-clocks", action="store_true",
                     help="time a layout placed before the clock tree with ideal clocks")
+parser.add_argument("--grade", choices=["fast", "base"], default=os.environ.get("ACQ_GRADE") or "fast",
+                    help="speed grade of the constraints; default: env ACQ_GRADE, else fast")
 parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
 parser.add_argument("--work", default="build/checks")
 parser.add_argument("--threads", type=int, default=4)
@@ -56,6 +58,7 @@ def run(corner):
     environment = dict(os.environ,
                        CHECK_DEF=arguments.layout,
                        CHECK_CORNER=corner,
+                       CHECK_GRADE=arguments.grade,
                        CHECK_PARASITICS=parasitics_for(corner),
                        CHECK_CLOCKS="ideal" if arguments.ideal_clocks else "propagated",
                        CHECK_WORK=str(work))

@@ -117,6 +117,19 @@ if {$mode ni {func shift}} {
     fail "CHECK_MODE must be func or shift"
 }
 set ::env(ACQ_MODE) $mode
+
+# The constraints take the functional period from ACQ_GRADE, so the grade
+# is set here and the period read back from the timer.
+set default_grade fast
+if {[info exists ::env(ACQ_GRADE)] && $::env(ACQ_GRADE) ne ""} {
+    set default_grade $::env(ACQ_GRADE)
+}
+set grade [setting CHECK_GRADE $default_grade]
+if {$grade ni {fast base}} {
+    fail "CHECK_GRADE must be fast or base"
+}
+set ::env(ACQ_GRADE) $grade
+
 read_sdc $constraints
 if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
@@ -125,8 +138,13 @@ if {$clocks eq "propagated"} {
 if {[llength [get_clocks -quiet clk_core]] != 1} {
     fail "clk_core is not defined by $constraints"
 }
+set period [get_property [get_clocks clk_core] period]
+if {![string is double -strict $period] || $period <= 0.0} {
+    fail "no period of clk_core in $constraints"
+}
 puts "layout      $layout"
 puts "corner      $corner"
 puts "mode        $mode"
 puts "parasitics  $parasitics_note"
 puts "clocks      $clocks"
+puts [format "grade %s, clk_core period %.2f ps" $grade $period]

@@ -68,8 +68,8 @@ foreach {check delay} {setup max hold min} {
         lassign $row slack path
         set start [get_full_name [get_property $path startpoint]]
         set end   [get_full_name [get_property $path endpoint]]
-        puts [format "PATH %-5s %-5s %-2s %8.1f  %-22s %s -> %s" $check $mode $corner $slack \
+        puts [format "PATH %-5s %-5s %-2s %-4s %8.1f  %-22s %s -> %s" $check $mode $corner $grade $slack \
                   "\[[path_class $path]\]" $start $end]
     }
 }
-puts "WORST_PATHS DONE $mode $corner"
+puts [format "WORST_PATHS DONE %s %s, %s grade, clk_core period %.2f ps" $mode $corner $grade $period]
