@@ -11,15 +11,24 @@ HANDOFF_DIR     ?= $(ROOT_DIR)/build/handoff
 HANDOFF_DB      ?= $(ECO_RESULTS)/6_final.odb
 HANDOFF_DEF     ?= $(ECO_RESULTS)/6_final.def
 HANDOFF_GDS     ?= $(ECO_RESULTS)/6_final.gds
-HANDOFF_REPORT  ?= $(ROOT_DIR)/build/signoff/$(TOP)/report.json
+HANDOFF_REPORT  ?= $(ROOT_DIR)/build/signoff/$(TOP)_fast/report.json
+HANDOFF_REPORTS ?= $(HANDOFF_REPORT) $(ROOT_DIR)/build/signoff/$(TOP)/report.json
 HANDOFF_THREADS ?= 4
 HANDOFF_DIE      = $(shell sed -n 's/^export DIE_AREA *= *//p' $(FLOW_DIR)/outline.mk)
 
-HANDOFF_FILES = amphibole_acq.gds amphibole_acq.lef amphibole_acq.v amphibole_acq.sdc \
+# One SDC for each speed grade. The timing models are written once, from
+# the grade that the layout is closed at: their arcs and checks count from
+# the clock pins and ports and do not depend on the period, which reaches
+# a model only through the SDC's create_clock.
+HANDOFF_GRADES      := fast base
+HANDOFF_MODEL_GRADE := fast
+
+HANDOFF_FILES = amphibole_acq.gds amphibole_acq.lef amphibole_acq.v \
+	$(foreach grade,$(HANDOFF_GRADES),amphibole_acq_$(grade).sdc) \
 	amphibole_acq_slow.lib amphibole_acq_fast.lib \
 	amphibole_acq_slow.spef amphibole_acq_fast.spef amphibole_acq.pins
 
-HANDOFF_SESSION = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+HANDOFF_SESSION = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) ACQ_GRADE=$(HANDOFF_MODEL_GRADE) \
 	$(LAYOUT_EXE) -exit -no_init -threads $(HANDOFF_THREADS) $(FLOW_DIR)/handoff.tcl
 
 HANDOFF_SIGNOFF_SPEF = python3 $(FLOW_DIR)/handoff_manifest.py parasitics \
@@ -67,19 +76,25 @@ handoff-views:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(HANDOFF_DIR)/logs/views_*.log; exit 1; fi
 
-	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_DIR)/amphibole_acq_slow.spef \
-		HANDOFF_SDC=$(ROOT_DIR)/constraints/amphibole_acq.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
-		openroad -no_init -exit -threads $(HANDOFF_THREADS) $(FLOW_DIR)/handoff_sdc.tcl \
-		> $(HANDOFF_DIR)/logs/sdc.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/logs/sdc.log; exit 1; }
-	@if grep -nE '^[[:space:]]*source|env\(|getenv' $(HANDOFF_DIR)/amphibole_acq.sdc; then \
-		echo "HANDOFF FAIL the written SDC sources a script or reads the environment"; exit 1; \
-	fi
+	for grade in $(HANDOFF_GRADES); do \
+		ACQ_GRADE=$$grade HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_DIR)/amphibole_acq_slow.spef \
+			HANDOFF_SDC=$(ROOT_DIR)/constraints/amphibole_acq.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+			openroad -no_init -exit -threads $(HANDOFF_THREADS) $(FLOW_DIR)/handoff_sdc.tcl \
+			> $(HANDOFF_DIR)/logs/sdc_$$grade.log 2>&1 \
+			|| { tail -n 20 $(HANDOFF_DIR)/logs/sdc_$$grade.log; exit 1; }; \
+	done
+	@for grade in $(HANDOFF_GRADES); do \
+		if grep -nE '^[[:space:]]*source|env\(|getenv' $(HANDOFF_DIR)/amphibole_acq_$$grade.sdc; then \
+			echo "HANDOFF FAIL amphibole_acq_$$grade.sdc sources a script or reads the environment"; exit 1; \
+		fi; \
+	done
 
 	cp $(FLOW_DIR)/pin_order.cfg $(HANDOFF_DIR)/amphibole_acq.pins
 	if [ -f $(HANDOFF_GDS) ]; then cp $(HANDOFF_GDS) $(HANDOFF_DIR)/amphibole_acq.gds; fi
 
 # The checks run on the views just written, and the manifest records their
-# verdicts beside the sign-off verdict. A check without a verdict line fails.
+# verdicts beside the verdicts of both grades' sign-off runs. A check without
+# a verdict line fails.
 handoff: handoff-views
 	status=0; \
 	for check in abstract model; do \
@@ -95,7 +110,7 @@ handoff: handoff-views
 		spef=--signoff-spef; \
 	fi; \
 	python3 $(FLOW_DIR)/handoff_manifest.py manifest --root $(ROOT_DIR) --handoff $(HANDOFF_DIR) \
-		--database $(HANDOFF_DB) --layout $(HANDOFF_DEF) --report $(HANDOFF_REPORT) $$spef \
+		--database $(HANDOFF_DB) --layout $(HANDOFF_DEF) $(addprefix --report ,$(HANDOFF_REPORTS)) $$spef \
 		--check "$${abstract:-ABSTRACT FAIL no verdict}" --check "$${model:-MODEL FAIL no verdict}" \
 		$(HANDOFF_FILES) || status=1; \
 	exit $$status
@@ -130,4 +145,5 @@ MODEL_WORK ?= $(HANDOFF_DIR)/logs/model_check
 
 handoff-model-check:
 	python3 $(FLOW_DIR)/model_check.py --views $(HANDOFF_DIR) --models $(MODEL_DIR) \
+		--sdc amphibole_acq_$(HANDOFF_MODEL_GRADE).sdc \
 		--work $(MODEL_WORK) --timer $(LAYOUT_EXE) --script $(FLOW_DIR)/model_check.tcl

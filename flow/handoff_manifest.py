@@ -83,8 +83,19 @@ def manifest(arguments):
     root = Path(arguments.root)
     folder = Path(arguments.handoff)
     gds = folder / "amphibole_acq.gds"
-    verdict, signed_off, spef_folder = signoff_status(arguments.report, arguments.layout,
-                                                      gds if gds.is_file() else None)
+
+    # One layout is signed off once for each speed grade, and it is signed
+    # off only when every run says PASS on this DEF and GDS.
+    verdicts = []
+    for report in arguments.report:
+        line, passed, folder_of_run = signoff_status(report, arguments.layout, gds if gds.is_file() else None)
+        verdicts.append((report, line, passed, folder_of_run))
+    signed_off = all(passed for _, _, passed, _ in verdicts)
+    spef_folder = verdicts[0][3]
+    if signed_off:
+        verdict = f"SIGNED OFF at {len(verdicts)} grades"
+    else:
+        verdict = f"NOT SIGNED OFF at {sum(1 for entry in verdicts if not entry[2])} of {len(verdicts)} grades"
 
     commit = (git(root, "rev-parse", "HEAD") or "unknown").strip()
     status = git(root, "status", "--porcelain")
@@ -108,8 +119,11 @@ def manifest(arguments):
         f"             {sha256(arguments.database)}",
         f"layout       {arguments.layout}",
         f"             {sha256(arguments.layout)}",
-        f"report       {arguments.report}",
-        f"verdict      {verdict}",
+    ]
+    for report, line, _, _ in verdicts:
+        lines += [f"report       {report}", f"verdict      {line}"]
+    lines += [
+        f"status       {verdict}",
         f"parasitics   {'sign-off run ' + str(spef_folder) if arguments.signoff_spef else 'extracted from the database by make handoff'}",
     ]
     lines += [f"check        {line}" for line in arguments.check]
@@ -122,7 +136,8 @@ def manifest(arguments):
             lines.append(f"{'missing':<64}  {'':>11}  {name}")
 
     (folder / "MANIFEST").write_text("\n".join(lines) + "\n")
-    print(f"verdict {verdict}")
+    for report, line, _, _ in verdicts:
+        print(f"verdict {line} ({report})")
     if missing:
         print(f"HANDOFF FAIL missing {' '.join(missing)}")
         return 1
@@ -147,7 +162,8 @@ def main():
     write.add_argument("--handoff", required=True)
     write.add_argument("--database", required=True)
     write.add_argument("--layout", required=True, help="the DEF that sign-off reads")
-    write.add_argument("--report", required=True)
+    write.add_argument("--report", action="append", required=True,
+                       help="report.json of a sign-off run of this layout, once for each grade")
     write.add_argument("--signoff-spef", action="store_true", help="the views read the sign-off run's SPEF")
     write.add_argument("--check", action="append", default=[], help="a check's verdict line")
     write.add_argument("files", nargs="+")

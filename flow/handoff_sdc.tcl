@@ -36,8 +36,14 @@ read_spef $::env(HANDOFF_SPEF)
 # ----------------------------------------------------------------------------
 
 # The port budgets resolve to a reference register at the mean clock
-# arrival, as in sign-off's session of the func mode at SS.
+# arrival, as in sign-off's session of the func mode at SS. ACQ_GRADE names
+# the grade whose period the constraints take, and the written file.
+set grade $::env(ACQ_GRADE)
+if {$grade ni {fast base}} {
+    error "handoff_sdc.tcl: unknown grade $grade"
+}
 set ::env(ACQ_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
-write_sdc -no_timestamp $::env(HANDOFF_DIR)/amphibole_acq.sdc
+puts [format "handoff_sdc.tcl: %s grade, clk_core period %.2f ps" $grade [get_property [get_clocks clk_core] period]]
+write_sdc -no_timestamp $::env(HANDOFF_DIR)/amphibole_acq_${grade}.sdc

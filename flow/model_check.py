@@ -101,6 +101,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="hand-off folder with netlist, SDC and SPEF")
     parser.add_argument("--models", required=True, help="folder with amphibole_acq_CORNER.lib")
+    parser.add_argument("--sdc", default="amphibole_acq_fast.sdc",
+                        help="the SDC in the views folder of the grade that the models were written at")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timer", required=True, help="the layout tool, which times in its sessions")
     parser.add_argument("--script", required=True)
@@ -111,7 +113,8 @@ def main():
     views = Path(arguments.views)
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    needed = [views / "amphibole_acq.v", views / "amphibole_acq.sdc"]
+    constraints = views / arguments.sdc
+    needed = [views / "amphibole_acq.v", constraints]
     needed += [views / f"amphibole_acq_{corner}.spef" for corner in arguments.corners]
     needed += [Path(arguments.models) / f"amphibole_acq_{corner}.lib" for corner in arguments.corners]
     missing = [str(path) for path in needed if not path.is_file()]
@@ -119,7 +122,7 @@ def main():
         print(f"MODEL FAIL missing {' '.join(missing)}")
         return 1
 
-    kept, budgets = read_constraints(views / "amphibole_acq.sdc")
+    kept, budgets = read_constraints(constraints)
     absent = [port for _, port in PORTS
               if port not in budgets or "max" not in budgets[port] or "min" not in budgets[port]]
     if absent or not any(line.startswith("create_clock") for line in kept):
@@ -136,7 +139,7 @@ def main():
     table = []
     for corner in arguments.corners:
         block, error = run(arguments, "block", corner, {"MODEL_NETLIST": str(views / "amphibole_acq.v"),
-                                                       "MODEL_SDC": str(views / "amphibole_acq.sdc")})
+                                                       "MODEL_SDC": str(constraints)})
         if error:
             failures.append(error)
             continue
