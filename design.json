@@ -70,18 +70,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +snapshot=tests/cases/workload +id=41435131 +rev=00000102",
-      "+test=ring +id=41435131 +rev=00000102",
-      "+test=capture +id=41435131 +rev=00000102",
-      "+test=core_reset +snapshot=tests/cases/edges +id=41435131 +rev=00000102",
-      "+test=ring_reset +id=41435131 +rev=00000102",
-      "+test=abort +snapshot=tests/cases/edges +id=41435131 +rev=00000102",
-      "+test=backpressure +snapshot=tests/cases/edges +id=41435131 +rev=00000102",
-      "+test=edges +snapshot=tests/cases/edges +id=41435131 +rev=00000102",
-      "+test=saturate +snapshot=tests/cases/saturate +id=41435131 +rev=00000102",
-      "+test=commands +snapshot=tests/cases/edges +id=41435131 +rev=00000102",
-      "+test=spread +snapshot=tests/cases/spread +id=41435131 +rev=00000102",
-      "+test=tuning +snapshot=tests/cases/tuning +id=41435131 +rev=00000102"
+      "+test=workload +snapshot=tests/cases/workload +id=41435131 +rev=00000103",
+      "+test=ring +id=41435131 +rev=00000103",
+      "+test=capture +id=41435131 +rev=00000103",
+      "+test=core_reset +snapshot=tests/cases/edges +id=41435131 +rev=00000103",
+      "+test=ring_reset +id=41435131 +rev=00000103",
+      "+test=abort +snapshot=tests/cases/edges +id=41435131 +rev=00000103",
+      "+test=backpressure +snapshot=tests/cases/edges +id=41435131 +rev=00000103",
+      "+test=edges +snapshot=tests/cases/edges +id=41435131 +rev=00000103",
+      "+test=saturate +snapshot=tests/cases/saturate +id=41435131 +rev=00000103",
+      "+test=commands +snapshot=tests/cases/edges +id=41435131 +rev=00000103",
+      "+test=spread +snapshot=tests/cases/spread +id=41435131 +rev=00000103",
+      "+test=tuning +snapshot=tests/cases/tuning +id=41435131 +rev=00000103"
     ]
   },
   "spec": "doc/specification.rst",

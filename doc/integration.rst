@@ -261,18 +261,18 @@ either has write status 3 and changes nothing.
 Address  Register     Value       Fields
 =======  ===========  ==========  ==========================================
 0x00     ``ID``       0x41435131  constant
-0x07     ``REV``      0x00000102  15:8 major revision, 7:0 minor revision,
-                                  1.2 in this release, 31:16 zero
+0x07     ``REV``      0x00000103  15:8 major revision, 7:0 minor revision,
+                                  1.3 in this release, 31:16 zero
 =======  ===========  ==========  ==========================================
 
 Each of the 16 bits of ``REV`` comes from a pair of tie cells on adjacent
 sites, a ``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L``, of which one
 drives the bit's net into the read multiplexer. The cells of bit N are
 ``u_ring.g_rev[N].u_bit.u_tie_high`` and ``u_ring.g_rev[N].u_bit.u_tie_low``.
-In this release bits 1 and 8 are driven by the tie-high cell and the other
-14 bits by the tie-low cell. Both cells of every pair and their nets are
-dont_touch. A metal-only change sets a new revision by moving these nets
-(section 10.2). Release 1.1 read 0x00000101, with bits 0 and 8 driven by the
+In this release bits 0, 1 and 8 are driven by the tie-high cell and the
+other 13 bits by the tie-low cell. Both cells of every pair and their nets
+are dont_touch. A metal-only change sets a new revision by moving these nets
+(section 10.2). Release 1.2 read 0x00000102, with bits 1 and 8 driven by the
 tie-high cell.
 
 While ``state`` in ``STATUS`` reads 4, the core is in reset and the

@@ -174,7 +174,7 @@ Address  Register          Type  Reset       Fields
 0x04     ``DETECT``        RW    0x0000400A  3:0 rounding shift, 15:8 CFAR multiplier K
 0x05     ``COMMAND``       W     0           1:0 command: 1 capture arm, 2 search start, 3 abort
 0x06     ``STATUS``        R     0x00000007  see below
-0x07     ``REV``           R     0x00000102  15:8 major revision, 7:0 minor revision
+0x07     ``REV``           R     0x00000103  15:8 major revision, 7:0 minor revision
 =======  ================  ====  ==========  ==============================================
 
 Unused bits of a setup register read as zero and ignore writes. A read of

@@ -483,10 +483,10 @@ row origin            ``handoff_busy_back_end.patch`` (the        ``ROW_ORIGIN F
                       removed)                                    assertion
 clearing dump         ``clear_dump_abort_lanes.patch`` (the       ``CLEAR_DUMP FAIL at LANES 66 70 128
                       sequencer of release 1.1)                   190 196 197 199 200 220``
-``ring`` run          ``rev_reads_1_1.patch`` (``REV`` 1.1 in     ``read of 0x07 gives 00000101,
-                      the RTL)                                    expected 00000102``
-``ring`` run          ``rev_expects_1_1.patch`` (the run          ``read of 0x07 gives 00000102,
-                      expects 1.1)                                expected 00000101``
+``ring`` run          ``rev_reads_1_2.patch`` (``REV`` 1.2 in     ``read of 0x07 gives 00000102,
+                      the RTL)                                    expected 00000103``
+``ring`` run          ``rev_expects_1_2.patch`` (the run          ``read of 0x07 gives 00000103,
+                      expects 1.2)                                expected 00000102``
 ``ring`` run          ``rev_not_given.patch`` (no ``+rev``)       ``no +rev=HEX plusarg, so the
                                                                   expected REV is unknown``
 ``core_reset`` run    ``core_reset_result_late.patch`` (the       ``res_valid still high after clk_core

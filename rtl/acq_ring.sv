@@ -42,7 +42,7 @@ module acq_ring (
     // Revision 1.2. Every bit comes from a metal-programmable tie cell pair
     // (acq_rev_bit), so a metal-only fix can change the number.
     localparam logic [7:0]  REV_MAJOR      = 8'd1;
-    localparam logic [7:0]  REV_MINOR      = 8'd2;
+    localparam logic [7:0]  REV_MINOR      = 8'd3;
 
     localparam logic [1:0]  KIND_WRITE     = 2'd0;
     localparam logic [1:0]  KIND_READ      = 2'd1;

@@ -134,16 +134,16 @@ says    = "ROW_ORIGIN FAIL"
 # The revision register and the runs' expected revision must agree, and a
 # run that reads REV must say which one it expects.
 [[fault]]
-name    = "rev_reads_1_1"
-patch   = "tests/faults/rev_reads_1_1.patch"
+name    = "rev_reads_1_2"
+patch   = "tests/faults/rev_reads_1_2.patch"
 command = "make bench-run BENCH_TEST=ring"
-says    = "read of 0x07 gives 00000101, expected 00000102"
+says    = "read of 0x07 gives 00000102, expected 00000103"
 
 [[fault]]
-name    = "rev_expects_1_1"
-patch   = "tests/faults/rev_expects_1_1.patch"
+name    = "rev_expects_1_2"
+patch   = "tests/faults/rev_expects_1_2.patch"
 command = "make bench-run BENCH_TEST=ring"
-says    = "read of 0x07 gives 00000102, expected 00000101"
+says    = "read of 0x07 gives 00000103, expected 00000102"
 
 [[fault]]
 name    = "rev_not_given"
