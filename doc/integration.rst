@@ -544,12 +544,16 @@ each net keeps one driver. A fix that uses a spare flop needs no new clock
 wire, since the flop is already on the register tree.
 
 ``make rehearsal`` (``flow/rehearsal.mk``) runs steps 1 to 5 on a copy of
-the final database. It flips one minor bit of ``REV`` so that it reads 1.3
-(bit 1 on release 1.1, bit 0 on revision 1.2), puts a spare buffer in series
-with one load of a ``clk_ring`` net, and then runs sign-off's ``frozen`` and
-``routing`` checks with ``signoff/rehearsal.toml``. It does not run step 6.
-Run record 13 gives its result on release 1.1, and run record 17 its
-result on release 1.2 (run M3).
+the final database. It sets ``REV`` to a target value (``REHEARSAL_REVISION``,
+0x0104 by default), flipping the tie pair of every bit in which the target
+differs, and checks that ``REV`` reads the target after the edit. From
+revision 1.3 that flips bits 0, 1 and 2. It then puts a spare buffer in
+series with one load of a ``clk_ring`` net and runs sign-off's ``frozen``
+and ``routing`` checks with the rehearsal configuration of the grade
+(``signoff/rehearsal_fast.toml`` by default, ``signoff/rehearsal.toml`` with
+``GRADE=base``). It does not run step 6. Run record 13 gives its result on
+release 1.1, and run record 17 its result on release 1.2 (run M3), where a
+single bit took ``REV`` to 1.3.
 
 11. Estimates and Limits
 ========================

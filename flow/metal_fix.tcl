@@ -1,6 +1,6 @@
 # ============================================================================
 # metal_fix.tcl
-# Metal-only revision flip and spare buffer
+# Metal-only revision change and spare buffer
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -113,6 +113,52 @@ proc revision_value {block} {
 }
 
 set revision_before [revision_value $block]
+
+# METAL_FIX_REVISION gives the value that REV must read after the edit, and
+# METAL_FIX_REVISION_BITS the bits to flip. Where both are given they must
+# agree. Every bit in which the target differs gets its tie pair flipped.
+# The target must be written in hex with 0x, because Tcl reads a number
+# with a leading zero as octal.
+set revision_mask [expr {(1 << $::env(REVISION_BITS)) - 1}]
+set revision_target ""
+if {[info exists ::env(METAL_FIX_REVISION)] && $::env(METAL_FIX_REVISION) ne ""} {
+    if {![regexp {^0[xX][0-9a-fA-F]+$} $::env(METAL_FIX_REVISION)]} {
+        error "metal_fix.tcl: METAL_FIX_REVISION $::env(METAL_FIX_REVISION) is not hex such as 0x0104"
+    }
+    set revision_target [expr {$::env(METAL_FIX_REVISION)}]
+    if {$revision_target & ~$revision_mask} {
+        error "metal_fix.tcl: target REV $::env(METAL_FIX_REVISION) has bits beyond the $::env(REVISION_BITS) tie pairs"
+    }
+}
+if {[info exists ::env(METAL_FIX_REVISION_BITS)] && $::env(METAL_FIX_REVISION_BITS) ne ""} {
+    set flipped $revision_before
+    foreach bit $::env(METAL_FIX_REVISION_BITS) {
+        if {![string is integer -strict $bit] || $bit < 0 || $bit >= $::env(REVISION_BITS)} {
+            error "metal_fix.tcl: no tie pair for revision bit $bit"
+        }
+        set flipped [expr {$flipped ^ (1 << $bit)}]
+    }
+    if {$revision_target ne "" && $flipped != $revision_target} {
+        error [format "metal_fix.tcl: bits %s take REV 0x%08X to 0x%08X, not to the target 0x%08X" \
+            $::env(METAL_FIX_REVISION_BITS) $revision_before $flipped $revision_target]
+    }
+    set revision_target $flipped
+}
+if {$revision_target eq ""} {
+    error "metal_fix.tcl: neither METAL_FIX_REVISION nor METAL_FIX_REVISION_BITS is set"
+}
+
+set revision_flips {}
+for {set bit 0} {$bit < $::env(REVISION_BITS)} {incr bit} {
+    if {(($revision_before ^ $revision_target) >> $bit) & 1} {
+        lappend revision_flips $bit
+    }
+}
+if {[llength $revision_flips] == 0} {
+    error [format "metal_fix.tcl: REV already reads the target 0x%08X" $revision_target]
+}
+puts [format "metal_fix.tcl: REV 0x%08X to 0x%08X flips bits %s" $revision_before $revision_target \
+    [join $revision_flips ", "]]
 
 # ----------------------------------------------------------------------------
 # Spare buffer and net
@@ -229,36 +275,45 @@ report_slack before [pin_name $load]
 
 global_route -start_incremental
 
-# The loaded net of the revision bit moves to the other tie cell, and the
-# empty net moves the other way, so that each net keeps one driver.
-set bit $::env(METAL_FIX_REVISION_BIT)
-lassign [revision_pair $block $bit] high_pin low_pin
-if {[loaded $high_pin]} {
-    set driving $high_pin
-    set other   $low_pin
-} else {
-    set driving $low_pin
-    set other   $high_pin
-}
-set loaded_net [$driving getNet]
-set empty_net  [$other getNet]
-set held [list [$high_pin getInst] [$low_pin getInst] $loaded_net]
-if {$empty_net ne "NULL"} {
-    lappend held $empty_net
-}
-without_dont_touch $held {
-    $driving disconnect
-    if {$empty_net ne "NULL"} {
-        $other disconnect
-        $driving connect $empty_net
+# For each bit, the loaded net moves to the other tie cell of the pair, and
+# the empty net moves the other way, so that each net keeps one driver.
+set revision_nets {}
+foreach bit $revision_flips {
+    lassign [revision_pair $block $bit] high_pin low_pin
+    if {[loaded $high_pin]} {
+        set driving $high_pin
+        set other   $low_pin
+    } else {
+        set driving $low_pin
+        set other   $high_pin
     }
-    $other connect $loaded_net
+    set loaded_net [$driving getNet]
+    set empty_net  [$other getNet]
+    set held [list [$high_pin getInst] [$low_pin getInst] $loaded_net]
+    if {$empty_net ne "NULL"} {
+        lappend held $empty_net
+    }
+    without_dont_touch $held {
+        $driving disconnect
+        if {$empty_net ne "NULL"} {
+            $other disconnect
+            $driving connect $empty_net
+        }
+        $other connect $loaded_net
+    }
+    lappend revision_nets $loaded_net
+    if {$empty_net ne "NULL"} {
+        lappend revision_nets $empty_net
+    }
+    puts [format "metal_fix.tcl: REV bit %d moved from %s to %s, net %s" \
+        $bit [pin_name $driving] [pin_name $other] [$loaded_net getName]]
 }
+
 set revision_after [revision_value $block]
-puts [format "metal_fix.tcl: REV bit %d moved from %s to %s, net %s; REV 0x%08X before, 0x%08X after" \
-    $bit [pin_name $driving] [pin_name $other] [$loaded_net getName] $revision_before $revision_after]
-if {$revision_after != ($revision_before ^ (1 << $bit))} {
-    error "metal_fix.tcl: REV reads 0x[format %08X $revision_after] after the edit"
+puts [format "metal_fix.tcl: REV 0x%08X before, 0x%08X after, target 0x%08X" \
+    $revision_before $revision_after $revision_target]
+if {$revision_after != $revision_target} {
+    error [format "metal_fix.tcl: REV reads 0x%08X after the edit, target 0x%08X" $revision_after $revision_target]
 }
 
 # The spare's input leaves its cluster's tie net for the chosen net, and
@@ -280,10 +335,7 @@ puts "metal_fix.tcl: [$spare getName] taken off [$tie_net getName], in series wi
 # Routing
 # ----------------------------------------------------------------------------
 
-set touched [list $loaded_net $net $spare_net $tie_net]
-if {$empty_net ne "NULL"} {
-    lappend touched $empty_net
-}
+set touched [concat $revision_nets [list $net $spare_net $tie_net]]
 foreach touched_net $touched {
     set wire [$touched_net getWire]
     if {$wire ne "NULL"} {

@@ -7,13 +7,14 @@
 # own folder, and sign-off compares the result with the copy's DEF. A step
 # that fails does not stop the target, so that the verdict is always
 # printed, from what the steps leave in the folder.
-REHEARSAL_DIR     := build/rehearsal
-REHEARSAL_CONFIG  := signoff/rehearsal$(call GRADE_SUFFIX,$(GRADE)).toml
-REHEARSAL_THREADS := 4
+REHEARSAL_DIR      := build/rehearsal
+REHEARSAL_CONFIG   := signoff/rehearsal$(call GRADE_SUFFIX,$(GRADE)).toml
+REHEARSAL_THREADS  := 4
+REHEARSAL_REVISION ?= 0x0104
 
-# Minor revision bit 0 flips (REV 1.2 to 1.3), and a spare buffer goes in
-# series with one load of a clk_ring net that has at least the setup and
-# hold slack given here, in ps.
+# REV goes from 1.3 to 1.4, which flips the tie pairs of minor bits 0, 1
+# and 2, and a spare buffer goes in series with one load of a clk_ring net
+# that has at least the setup and hold slack given here, in ps.
 REHEARSAL_MAKE = $(FLOW_MAKE) \
 	NUM_CORES=$(REHEARSAL_THREADS) \
 	RESULTS_DIR=$(ROOT_DIR)/$(REHEARSAL_DIR) \
@@ -21,7 +22,7 @@ REHEARSAL_MAKE = $(FLOW_MAKE) \
 	LOG_DIR=$(ROOT_DIR)/$(REHEARSAL_DIR) \
 	OBJECTS_DIR=$(ROOT_DIR)/$(REHEARSAL_DIR)/objects \
 	RUN_LOG_NAME_STEM=metal_fix \
-	METAL_FIX_REVISION_BIT=0 \
+	METAL_FIX_REVISION=$(REHEARSAL_REVISION) \
 	METAL_FIX_SPARE_KINDS='buf2 buf4' \
 	METAL_FIX_CLOCK=clk_ring \
 	METAL_FIX_SETUP_SLACK=1000 \

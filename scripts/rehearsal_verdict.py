@@ -50,8 +50,12 @@ def main():
 
     failures = []
     log = folder / "metal_fix.log"
-    if not log.is_file() or "metal_fix.tcl: done" not in log.read_text():
+    text = log.read_text(errors="replace") if log.is_file() else ""
+    if "metal_fix.tcl: done" not in text:
         failures.append(f"metal_fix.tcl did not finish, see {log}")
+    revision = re.search(r"^metal_fix\.tcl: (REV 0x[0-9A-F]+ before, 0x[0-9A-F]+ after, target 0x[0-9A-F]+)", text, re.M)
+    if revision:
+        print(f"REHEARSAL {revision.group(1)}")
 
     report = folder / "metal_fix_drc.rpt"
     markers = router_markers(report)
