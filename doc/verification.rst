@@ -483,6 +483,10 @@ row origin            ``handoff_busy_back_end.patch`` (the        ``ROW_ORIGIN F
                       removed)                                    assertion
 clearing dump         ``clear_dump_abort_lanes.patch`` (the       ``CLEAR_DUMP FAIL at LANES 66 70 128
                       sequencer of release 1.1)                   190 196 197 199 200 220``
+speed grades          ``grade_shift_mode_base.patch`` (the fast   ``GRADE_CHECK FAIL 1 faults, first:
+                      grade's configuration times its shift       signoff/amphibole_acq_fast.toml mode
+                      mode at the base grade)                     shift sets ACQ_GRADE base, expected
+                                                                  fast``
 ``ring`` run          ``rev_reads_1_2.patch`` (``REV`` 1.2 in     ``read of 0x07 gives 00000102,
                       the RTL)                                    expected 00000103``
 ``ring`` run          ``rev_expects_1_2.patch`` (the run          ``read of 0x07 gives 00000103,
@@ -516,9 +520,9 @@ spare                 the DEF of the metal-only rehearsal, with   ``SPARE_CHECK 
                       buffer wired in
 ====================  ==========================================  ==========================================
 
-The reset, row origin, clearing dump and bench-run faults are also planted
-by sign-off's ``faults`` check in every full run, each with one run of the
-bench or the check (``make bench-run`` runs one line of the design
+The reset, row origin, clearing dump, grade and bench-run faults are also
+planted by sign-off's ``faults`` check in every full run, each with one run
+of the bench or the check (``make bench-run`` runs one line of the design
 description). The ``start_setup_late`` fault breaks every start, not only
 one cut short by a ring reset, because the copy cannot move later without
 also coming after the sequencer's read of the setup. No fault was found
