@@ -160,6 +160,7 @@ puts [format "clk_core flop mean arrival %.1f ps" $core_mean]
 # Sign-off's clocks group judges the port registers against 5% of the
 # period, so the figure stands here for reference and sets no verdict.
 set port_reference [expr {0.05 * $period}]
+set port_distance  {}
 puts ""
 puts [format "%-28s %6s %12s  %s" "port registers" count "to mean ps" "farthest"]
 foreach {label flops} [list "capture from inputs" $capture_flops "launch to outputs" $launch_flops \
@@ -173,9 +174,10 @@ foreach {label flops} [list "capture from inputs" $capture_flops "launch to outp
         }
     }
     puts [format "%-28s %6d %12.1f  %s" $label [dict size $flops] $distance $farthest]
+    dict set port_distance $label $distance
 }
 puts [format "port registers up to %.1f ps from the mean, 5%% of the %.2f ps period is %.1f ps (reference only)" \
-    $distance $period $port_reference]
+    [dict get $port_distance "all port registers"] $period $port_reference]
 puts ""
 puts [format "%-44s %9s %9s" "macro clock pin" "arrival" "to mean"]
 dict for {name time} $macro_pins {
