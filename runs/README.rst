@@ -160,4 +160,6 @@ Record                  Subject
                         buffers, the lane gate trial, runs F15 to F20, the
                         revision 1.3 builds, the rehearsals M2 and M3 and
                         the power study and drop of release 1.2
+18_speed_grade_checks   both speed grades' configurations, own checks and
+                        the rehearsal M4 on the layout of release 1.2
 ======================  =====================================================
