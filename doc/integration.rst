@@ -261,18 +261,18 @@ either has write status 3 and changes nothing.
 Address  Register     Value       Fields
 =======  ===========  ==========  ==========================================
 0x00     ``ID``       0x41435131  constant
-0x07     ``REV``      0x00000102  15:8 major revision, 7:0 minor revision,
-                                  1.2 in this release, 31:16 zero
+0x07     ``REV``      0x00000103  15:8 major revision, 7:0 minor revision,
+                                  1.3 in this release, 31:16 zero
 =======  ===========  ==========  ==========================================
 
 Each of the 16 bits of ``REV`` comes from a pair of tie cells on adjacent
 sites, a ``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L``, of which one
 drives the bit's net into the read multiplexer. The cells of bit N are
 ``u_ring.g_rev[N].u_bit.u_tie_high`` and ``u_ring.g_rev[N].u_bit.u_tie_low``.
-In this release bits 1 and 8 are driven by the tie-high cell and the other
-14 bits by the tie-low cell. Both cells of every pair and their nets are
-dont_touch. A metal-only change sets a new revision by moving these nets
-(section 10.2). Release 1.1 read 0x00000101, with bits 0 and 8 driven by the
+In this release bits 0, 1 and 8 are driven by the tie-high cell and the
+other 13 bits by the tie-low cell. Both cells of every pair and their nets
+are dont_touch. A metal-only change sets a new revision by moving these nets
+(section 10.2). Release 1.2 read 0x00000102, with bits 1 and 8 driven by the
 tie-high cell.
 
 While ``state`` in ``STATUS`` reads 4, the core is in reset and the
@@ -544,12 +544,16 @@ each net keeps one driver. A fix that uses a spare flop needs no new clock
 wire, since the flop is already on the register tree.
 
 ``make rehearsal`` (``flow/rehearsal.mk``) runs steps 1 to 5 on a copy of
-the final database. It flips one minor bit of ``REV`` so that it reads 1.3
-(bit 1 on release 1.1, bit 0 on revision 1.2), puts a spare buffer in series
-with one load of a ``clk_ring`` net, and then runs sign-off's ``frozen`` and
-``routing`` checks with ``signoff/rehearsal.toml``. It does not run step 6.
-Run record 13 gives its result on release 1.1, and run record 17 its
-result on release 1.2 (run M3).
+the final database. It sets ``REV`` to a target value (``REHEARSAL_REVISION``,
+0x0104 by default), flipping the tie pair of every bit in which the target
+differs, and checks that ``REV`` reads the target after the edit. From
+revision 1.3 that flips bits 0, 1 and 2. It then puts a spare buffer in
+series with one load of a ``clk_ring`` net and runs sign-off's ``frozen``
+and ``routing`` checks with the rehearsal configuration of the grade
+(``signoff/rehearsal_fast.toml`` by default, ``signoff/rehearsal.toml`` with
+``GRADE=base``). It does not run step 6. Run record 13 gives its result on
+release 1.1, and run record 17 its result on release 1.2 (run M3), where a
+single bit took ``REV`` to 1.3.
 
 11. Estimates and Limits
 ========================
