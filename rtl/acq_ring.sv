@@ -39,7 +39,7 @@ module acq_ring (
     localparam logic [5:0]  STATION        = 6'd1;
     localparam logic [31:0] ID_VALUE       = 32'h4143_5131;
 
-    // Revision 1.2. Every bit comes from a metal-programmable tie cell pair
+    // Revision 1.3. Every bit comes from a metal-programmable tie cell pair
     // (acq_rev_bit), so a metal-only fix can change the number.
     localparam logic [7:0]  REV_MAJOR      = 8'd1;
     localparam logic [7:0]  REV_MINOR      = 8'd3;
