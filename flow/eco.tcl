@@ -32,6 +32,16 @@ proc read_extraction {name} {
 remove_fillers
 read_extraction 6_eco_before
 
+# The stage's constraints name the register that stood at the mean clock
+# arrival when the tree was built, and the repairs since then moved that
+# mean. They are read again on the extracted block, so that the port budgets
+# refer to the register that sign-off finds. With the stage's constraints a
+# scan input of trial G5 held 10 ps here and 4.3 ps in sign-off.
+set ::clock_tree_built 1
+set ::env(ACQ_MODE) func
+read_sdc $::env(ACQ_SDC)
+set_propagated_clock [all_clocks]
+
 puts "eco.tcl: before repair"
 report_worst_slack -max
 report_worst_slack -min
