@@ -5,23 +5,25 @@
 
 # STUDY_BUILD is a build folder that holds the flow's results and a full
 # sign-off run. COMPARE_BUILD, where set, is a second one for the drop
-# comparison. Nothing in either is written.
+# comparison. Nothing in either is written. The sign-off run is the one of
+# the grade's configuration (POWER_NAME).
 
 STUDY_BUILD       ?= build
 STUDY_DIR         ?= build/power_study
 COMPARE_BUILD     ?=
 POWER_TOP         ?= amphibole_acq
+POWER_NAME        ?= $(or $(SIGNOFF_NAME),$(POWER_TOP))
 POWER_THREADS     ?= 4
 POWER_SOURCES     ?= signoff/power_sources.toml
 COMPARE_SOURCES   ?= $(POWER_SOURCES)
-POWER_LIMITS      ?= signoff/$(POWER_TOP).limits.toml
+POWER_LIMITS      ?= signoff/$(POWER_NAME).limits.toml
 POWER_HOTSPOT     ?= macro_clock_buffer_15
 POWER_RADIUS      ?= 20
 POWER_SWAP_TRIALS ?= SL:100 SL:50 L:100 L:50
 POWER_SWAP_MARGIN ?= 15
 
 study_def     = $(1)/flow/orfs/results/asap7/$(POWER_TOP)/eco/6_final.def
-study_signoff = $(1)/signoff/$(POWER_TOP)
+study_signoff = $(1)/signoff/$(POWER_NAME)
 
 POWER_PLATFORM = $(FLOW_HOME)/platforms/asap7
 POWER_LEFS     = $(POWER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
