@@ -185,16 +185,17 @@ export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/notch_clearance.tcl
 # Margins of the timing repair on the routed database (flow/eco.tcl), in ps.
 # Setup is mended on the paths under 40 ps. With 30 ps, a read from an L5
 # snapshot macro came out at 26.8 ps in sign-off. Hold is mended on the ends
-# under 10 ps on extracted parasitics, and only on those (HOLD_REPAIR_TCL),
+# under 11 ps on extracted parasitics, and only on those (HOLD_REPAIR_TCL),
 # so that sign-off keeps release 1.1's +8.3 ps at FF: trial G2 held +7.7 ps
-# with no margin. Writes into the macros, whose clocks arrive up to 45 ps
-# after the registers', take a hold uncertainty of 20 ps in place of 8 ps,
-# so that with the margin they keep 30 ps. The trial E38 of release 1.2,
-# which kept 14 ps beyond the 8 ps, spent them in the routing of the ECO's
-# repairs and missed hold by 0.04 ps.
+# with no margin, and sign-off read up to 2 ps less than the ECO's last
+# extraction. Writes into the macros, whose clocks arrive up to 45 ps after
+# the registers', take a hold uncertainty of 30 ps in place of 8 ps for the
+# repair. The trial E38 of release 1.2, which kept 14 ps beyond the 8 ps,
+# and the fast grade's first build G6, which kept 22 ps, each lost it to the
+# routing of the repairs and held 0.04 ps short and 8.2 ps in sign-off.
 export ECO_SETUP_MARGIN           = 40
-export ECO_HOLD_MARGIN            = 10
-export ECO_MACRO_HOLD_UNCERTAINTY = 20
+export ECO_HOLD_MARGIN            = 11
+export ECO_MACRO_HOLD_UNCERTAINTY = 30
 export HOLD_REPAIR_TCL            = $(ROOT_DIR)/tools/hold_repair.tcl
 
 # Percent of the slew limit kept in hand by the last design rule repair
