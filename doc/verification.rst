@@ -299,14 +299,16 @@ Each load share was judged from the RTL first and then counted in the
 ``workload`` run, over 341,978 ``clk_core`` cycles and 57,965 ``clk_ring``
 cycles, with a counter bound to every gate outside the repository. The
 counts include the reset cycles at the start of the run. The 19 gates hold
-513 register bits, as listed in the following table.
+501 register bits, as listed in the following table. In release 1.2 the
+sequencer's first gate also held ``setup_shift`` and ``setup_k`` (60 bits,
+513 in all). Release 1.3 loads these in the combiner and the CFAR, under
+the same start with a plain load enable (design review, DR-34).
 
 =========  ==================================  ====  ==================================  ===============  ===================
 Unit       Registers                           Bits  Load condition                      Load share       Judged from
 =========  ==================================  ====  ==================================  ===============  ===================
-sequencer  ``code_setup``, ``first_cell``,     60    ``start_accept``                    1 cycle          RTL, once a search
-           ``first_bin``, ``last_bin``,
-           ``setup_shift``, ``setup_k``
+sequencer  ``code_setup``, ``first_cell``,     48    ``start_accept``                    1 cycle          RTL, once a search
+           ``first_bin``, ``last_bin``
 sequencer  ``bin``, ``windows_left``,          15    reset, ``start_accept``, or         0.022%           RTL, once a pass
            ``parity``                                ``handoff`` before the last pass
 sequencer  ``cell0``                           15    setup step 0, or ``handoff`` with   0.001%           RTL, once a window
