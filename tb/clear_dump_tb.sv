@@ -59,8 +59,7 @@ module clear_dump_tb #(
     logic        dump_ms;
     logic        search_start;
     logic        abort;
-    logic [3:0]  setup_shift;
-    logic [7:0]  setup_k;
+    logic        setup_load;
     logic        pass_done;
     logic [4:0]  pass_bin;
     logic [14:0] pass_cell0;
@@ -82,7 +81,6 @@ module clear_dump_tb #(
         .setup_code       (23'h2D_5EC9),
         .setup_window     (24'h01_1234),
         .setup_doppler    (13'h0303),
-        .setup_detect     (16'h6007),
         .cmd_outcome      (cmd_outcome),
         .status_state     (status_state),
         .status_snapshot  (status_snapshot),
@@ -111,8 +109,7 @@ module clear_dump_tb #(
         .dump_ms          (dump_ms),
         .search_start     (search_start),
         .abort            (abort),
-        .setup_shift      (setup_shift),
-        .setup_k          (setup_k),
+        .setup_load       (setup_load),
         .pass_done        (pass_done),
         .pass_bin         (pass_bin),
         .pass_cell0       (pass_cell0),
