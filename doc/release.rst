@@ -8,10 +8,35 @@
 Amphibole-ACQ: Release Notes
 ==================================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
-1.1 Release
+Release 1.3 adds the fast grade, ``clk_core`` at 1,636.80 MHz, on the same
+die, ports, pins and outline; nothing changes at the ports. The RTL loads
+``setup_shift`` and ``setup_k`` in their consumers and ``REV`` reads
+0x00000103 (design review DR-34). The recipe sets the macro clock feeds by
+the gates' rule, aims the macro clocks 5 ps after the mean register and
+keeps 30 ps of hold on macro writes in the ECO (run record 19). Release run
+F21 at commit 5f8cb98 (tag ``v1.3``) gave ``SIGNOFF PASS`` under both
+configurations on one GDS, as listed below.
+
+=================  ===============  ===============
+Figure             Fast grade       Base grade
+=================  ===============  ===============
+setup at SS        +17.1 ps         +85.0 ps
+hold at FF         +8.9 ps          +8.9 ps
+power at TT        68.470 mW        63.775 mW
+drop, VDD and VSS  1.72%, 1.71%     1.55%, 1.54%
+=================  ===============  ===============
+
+The open items are those of run record 19, section 7. The metal-only
+rehearsal to 0x0104 was not run on F21, and the revision flip build E47
+held +7.8 ps at FF.
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Amphibole-ACQ 1.2 is release 1.1 with its power cut from 131.4 mW to
@@ -35,7 +60,7 @@ snapshot macro. F20's recipe gives each macro clock gate a feed buffer of
 its own (design review DR-33), and that build (E37) passes. F19's commit is
 kept under tag ``v1.2-f19``. Release 1.1 stays buildable from tag ``v1.1``.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes against release 1.1 are listed below.
@@ -79,7 +104,7 @@ this release. A trial built and proved them, but the 424 gated clocks made
 the bench's runs 7.6 times as long and the stall the critical path of
 synthesis (run record 17).
 
-1.3 Targets and Results
+2.3 Targets and Results
 -----------------------
 
 The targets of the specification are listed below with the figures of the
@@ -104,7 +129,7 @@ metal-only change          base layers unchanged   0 cells added, moved, removed
                                                    resized, 4 nets rerouted
 =========================  ======================  =================================  ======
 
-1.4 Hand-off Manifest
+2.4 Hand-off Manifest
 ---------------------
 
 The views below were written by run F20 into ``build/handoff/`` from the
@@ -128,7 +153,7 @@ File                            Bytes             SHA-256, first 16 digits
 ``amphibole_acq.pins``          1,174             31043c7785ef162c
 ==============================  ================  ============================================
 
-1.5 Open Items
+2.5 Open Items
 --------------
 
 The following is open in revision 1.2.
@@ -146,10 +171,10 @@ The following is open in revision 1.2.
 * The 17 feed buffers switch at every edge and add about 0.35 mW against
   F19.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Amphibole-ACQ 1.1 is release 1.0 with a revision register and a pool of
@@ -167,7 +192,7 @@ hand-off views from the database that it signed off. The commits after
 tagged ``v1.1``. Release 1.0 stays buildable from its commit 3c7c757 (tag
 ``v1.0``).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The review of release 1.0 found that a logic fix after the base masks
@@ -198,7 +223,7 @@ rerouted, no router marker, and sign-off's ``frozen`` and ``routing``
 checks passed (run M1, run record 13). The rehearsal
 is not a release.
 
-2.3 Targets and Results
+3.3 Targets and Results
 -----------------------
 
 The targets of the specification are listed below with the figures of
@@ -233,7 +258,7 @@ scan chains                16, full scan           15,113 flops shift without a 
                                                    mismatch, spare flops in no chain
 =========================  ======================  ==================================  ======
 
-2.4 Hand-off Manifest
+3.4 Hand-off Manifest
 ---------------------
 
 The views below were written by run F11 into ``build/handoff/`` from the
@@ -264,7 +289,7 @@ rewrote and which is committed as written. The LEF and the pin file are
 the same as those of release 1.0, since the outline and pins did not
 change.
 
-2.5 Open Items
+3.5 Open Items
 --------------
 
 The following stays open or is an estimate. None of it is on
@@ -315,10 +340,10 @@ state them.
 * While ``state`` reads 4, ``snapshot`` and ``passes`` hold their values
   from before the core reset and are to be ignored (DR-26).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Amphibole-ACQ 1.0 is the dual-frequency acquisition engine for the GPS L1
@@ -335,7 +360,7 @@ gave ``SIGNOFF PASS`` with the outline goal, passed every own check and
 wrote the hand-off views from the database that it signed off. The commits
 after 3c7c757 change documents only, and the release is tagged ``v1.0``.
 
-3.2 Targets and Results
+4.2 Targets and Results
 -----------------------
 
 The targets of the specification are listed below with the figures of
@@ -366,7 +391,7 @@ scan chains                16, full scan           15,113 flops shift without a 
                                                    mismatch
 =========================  ======================  ==================================  ======
 
-3.3 Hand-off Manifest
+4.3 Hand-off Manifest
 ---------------------
 
 The views below were written by run F10 into ``build/handoff/`` from the
@@ -394,7 +419,7 @@ verdict ``SIGNOFF PASS (5 n/a, 29 pass)``, with ``ABSTRACT PASS`` and
 models. Its work tree shows one changed file, ``runs/signoff.csv``, which the
 run's ``--record`` rewrote and which is committed as written.
 
-3.4 Open Items
+4.4 Open Items
 --------------
 
 The following stays open or is an estimate. None of it was on
@@ -416,7 +441,7 @@ The following stays open or is an estimate. None of it was on
 * The timing models leave out the ``shift`` mode, the asynchronous resets
   and the crossings inside the block (integration, section 9.5).
 
-3.5 Rebuilding the Release
+4.5 Rebuilding the Release
 --------------------------
 
 The release rebuilds from its commit with ``make signoff`` in a fresh clone,

@@ -145,5 +145,5 @@ steps (12 of ``make ci`` and the package and tool steps).
 * The ten worst drop points of each rail (``make power-drop`` at each
   grade) were not written out.
 * E47's hold (+7.8 ps) is under +8.3 ps, as section 5 says.
-* Mutant survivors of F21's draw: 16, 23 and 100 (the first two in the
+* Mutant survivors of a partial run on the 1.3 RTL before F21: 16, 23 and 100 (the first two in the
   macro clock gates, which the unit bench covers; 100 as in release 1.2).
