@@ -182,7 +182,7 @@ Unused bits of a setup register read as zero and ignore writes. A read of
 does nothing. A write to ``ID``, ``STATUS`` or ``REV``, or to an address
 above 0x07, has write status 3 and changes nothing.
 
-``REV`` gives the design revision as major.minor, which reads as 1.2 in this
+``REV`` gives the design revision as major.minor, which reads as 1.3 in this
 revision of the design. Bits 31:16 read as zero.
 
 ``STATUS`` has the following fields.
@@ -194,7 +194,8 @@ Bits     Field             Value
                            4 core in reset, 7 busy (a command is in flight)
 7:4      ``outcome``       outcome of the last command (table below)
 8        ``snapshot``      1 once a capture has completed since the last core reset
-31:16    ``passes``        passes completed in the current or last search
+31:16    ``passes``        passes completed in the current or last search, 0 after a
+                           core reset
 =======  ================  =========================================================
 
 ``outcome`` takes the following values. Its reset value is 0.
@@ -218,7 +219,8 @@ A Doppler range is valid when -10 ≤ first ≤ last ≤ 10. A start is checked
 for a capture, a search and waiting results (outcomes 3, 4 and 5) before its
 Doppler range (outcome 9). An abort is always
 accepted. An abort when the engine is idle changes nothing. A capture arm
-while results are waiting is accepted, and the waiting results stay.
+while results are waiting is accepted, and the waiting results stay and are
+still sent during the capture.
 
 5. Commands and Status
 ======================
@@ -238,6 +240,9 @@ When no command is waiting, the station uses the same handshake to refresh its
 status snapshot, with a request that carries no command. A command written
 during such a refresh waits in the station until the refresh ends, then
 starts its own handshake. A refresh never refuses a command.
+Except while ``state`` reads 4 and until the first snapshot after a reset
+(section 5.3), a read returns a snapshot that the core took at most 12
+``clk_ring`` cycles earlier.
 
 A command written while another command is pending or in flight has write
 status 2 and ``outcome`` 7. A command written while the synchronized
@@ -249,12 +254,12 @@ the earlier state is otherwise unchanged.
 
 The core copies ``CODE``, ``WINDOW``, ``DOPPLER`` and ``DETECT`` while it
 holds a start request, before it raises the acknowledge. From the cycle in
-which a start is taken until the snapshot of its handshake arrives, which is
-exactly while ``state`` reads busy for it, a write to a setup register has
-write status 1 and changes nothing. A write to a setup register in the same frame cycle as
-another write is impossible, because the ring carries one frame per cycle.
-Writes at every other time take effect at once and do not affect a running
-search, whose setup was copied at its start.
+which a start is taken until the snapshot of its handshake arrives, or until a
+core reset drops it (section 8.1), a write to a setup register has write
+status 1 and changes nothing. A write to a setup register in the same frame
+cycle as another write is impossible, because the ring carries one frame per
+cycle. Writes at every other time take effect at once and do not affect a
+running search, whose setup was copied at its start.
 
 5.3 Status Reads
 ----------------
@@ -264,9 +269,11 @@ following exceptions, in order of priority:
 
 1. While the synchronized core-reset flag is set, ``state`` reads 4.
 2. From the cycle in which a command is taken until the snapshot of that
-   command's handshake arrives, ``state`` reads 7 (busy).
+   command's handshake arrives, at most 16 ``clk_ring`` cycles after the
+   command was taken, ``state`` reads 7 (busy).
 3. After a ring reset, and after the core-reset flag has cleared, ``state``
-   reads 7 until the next snapshot arrives, a few ring cycles later.
+   reads 7 until the next snapshot arrives, at most 16 ``clk_ring`` cycles
+   later.
 
 While ``state`` reads 4, ``snapshot`` and ``passes`` keep the values of the
 last snapshot from before the core reset, and software must ignore them.
@@ -294,8 +301,8 @@ An accepted capture arm clears ``snapshot`` and starts a capture. The next
 81,840 valid samples on the sample bus are written into the snapshot in
 order. The first sample is the first one whose ``smp_valid`` is high in the
 cycle after the core applies the command. The capture then ends, ``snapshot``
-is set and ``state`` returns to idle, or to results waiting if results were
-waiting before.
+is set and ``state`` returns to idle, or to results waiting while a beat of
+earlier results has not been transferred.
 
 6.2 Search
 ----------
@@ -307,20 +314,26 @@ the last pass has been combined and tested, then results waiting until the
 eighth beat has been transferred, then idle.
 
 A search reads the snapshot as it stands. It does not require ``snapshot`` to
-be set. The testbench preloads the snapshot models and starts a search
+be set. The snapshot's content is undefined after power-up until a capture
+writes it. The testbench preloads the snapshot models and starts a search
 directly.
 
 6.3 Abort
 ---------
 
 An accepted abort stops a capture or a search at once. A capture that is
-stopped leaves ``snapshot`` clear. A search that is stopped sends no results
-and leaves the previous results, if still waiting, in place. The engine then
-runs one clearing dump before it reports idle, so that the next search starts
-from cleared accumulators. An abort in the first cycle of a pass, during a
-dump, during the clearing dump at a search start, or while the last pass is
-being combined behaves the same way. An abort while results are waiting or
-being sent drops ``res_valid`` and discards the rest of the list.
+stopped leaves ``snapshot`` clear. Every word that a capture stopped by an
+abort or a core reset has completed holds its new samples, except that the
+last may keep its old content, and every other word keeps its old content. A
+search that is stopped sends no results and leaves the previous results, if
+still waiting, in place. The engine then runs one clearing dump before it
+reports idle, so that the next search starts from cleared accumulators. During
+that dump a capture arm is refused with ``outcome`` 2 and a search start with
+``outcome`` 4, and an abort is accepted and starts the dump again. An abort in
+the first cycle of a pass, during a dump, during the clearing dump at a search
+start, or while the last pass is being combined behaves the same way. An abort
+while results are waiting or being sent drops ``res_valid`` and discards the
+rest of the list.
 
 7. Resource Conflicts
 =====================
@@ -371,6 +384,13 @@ core accepts no request while the flag is set. Meanwhile the station:
 * reads ``state`` as 4,
 * refuses commands with write status 2 and ``outcome`` 6,
 * drops a command that is pending or in flight and sets ``outcome`` to 8.
+  The drop takes effect on the first ``clk_ring`` edge on which ``state``
+  reads 4, or on the next one where the station had taken the command but
+  not yet raised its request. Frames taken on those edges still see a
+  start's setup lock, and the first of them the earlier ``outcome``. A
+  command refused with ``outcome`` 6 on the first of two such edges reads
+  ``outcome`` 8 afterwards, and one refused on the edge of the drop keeps 6
+  (section 5.3).
 
 Because the core waits for the request to fall before it clears its flag, a
 command whose acknowledge was lost to the reset is never executed a second

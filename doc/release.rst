@@ -320,8 +320,9 @@ The following stays open or is an estimate. None of it is on
 * The metal-only rehearsal ran sign-off's ``frozen`` and ``routing`` checks
   only, on a change that the RTL does not hold.
 * Before the synchronized core reset acts, the capture can write one word
-  of the snapshot. A capture always writes the snapshot before a search
-  reads it, so no result depends on that word.
+  of the snapshot. The snapshot's content is undefined after power-up until
+  a capture writes it (interface, section 6.2), so that word changes
+  nothing that the interface gives.
 
 A reading of the 1.1 RTL against the interface document after the release
 found the points below (design review section 6). None changes a result at

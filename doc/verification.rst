@@ -632,10 +632,15 @@ The following is open, weak or estimated.
 * Every timing figure that crosses an SRAM rests on typical-only macro views
   with a 10% derate, and power and static drop rest on the macro power that
   the specification gives, so those figures are estimates.
-* Setup at SS holds with +44.5 ps in F20 (release 1.2), on the combiner's
-  arithmetic, and hold at FF with +9.1 ps on a chain shift path between two
-  lanes, where the ECO stage's hold repair stops (run records 09, 12 and
-  17). The revision 1.3 build E37 holds +3.2 ps of hold.
+* Setup at SS holds with +17.1 ps at the fast grade in F21 (release 1.3),
+  on a write into a CFAR macro, and with +85.0 ps at the base grade. Hold
+  at FF holds with +8.9 ps, where the ECO stage's hold repair stops (run
+  records 09, 12, 17 and 19). The revision flip build E47 holds +7.8 ps of
+  hold.
+* The bounds of the interface, sections 5.1 and 5.3 (a snapshot at most 12
+  ``clk_ring`` cycles old, an answer within 16), and the cycles of a
+  command dropped by a core reset (section 8.1) are read from the RTL. No
+  bench run checks them.
 * Mutant 100 of the sign-off draw still counts as a survivor in sign-off,
   because no input sequence brings its change to a port. The row origin
   proof (section 3.3) shows this by induction, with the ring clock domain,
@@ -654,10 +659,10 @@ The following is open, weak or estimated.
   with its spare cells, and that of release 1.2, E35 in run F20, holds
   86,018. ``LANES`` stays at 192.
 * Before the synchronized core reset acts, about three cycles after
-  power-up, the capture can write one word of the snapshot. A capture always
-  writes the whole snapshot before a search reads it, so no result depends
-  on that word, and the gate-level runs load their preloaded snapshot after
-  it.
+  power-up, the capture can write one word of the snapshot. The snapshot's
+  content is undefined after power-up until a capture writes it (interface,
+  section 6.2), so that word changes nothing that the interface gives, and
+  the gate-level runs load their preloaded snapshot after it.
 * No LVS deck exists for the kit. Sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device, and the SRAMs are black boxes.
 * The metal-only rehearsal (run records 13 and 17) runs sign-off's
