@@ -525,7 +525,7 @@ The plan for the fast grade of release 1.3 (specification, section 1) was
 reviewed with the requirements, the limits of both grades and the design of
 release 1.2. Each finding below was shown with a failing case, and the RTL
 change that the first timing at the fast grade called for is listed with
-them as DR-34. Their results are in run record 18.
+them as DR-34. Their results are in run records 18 and 19.
 
 .. list-table::
    :header-rows: 1
