@@ -17,7 +17,7 @@ POWER_THREADS     ?= 4
 POWER_SOURCES     ?= signoff/power_sources.toml
 COMPARE_SOURCES   ?= $(POWER_SOURCES)
 POWER_LIMITS      ?= signoff/$(POWER_NAME).limits.toml
-POWER_HOTSPOT     ?= macro_clock_buffer_15
+POWER_HOTSPOT     ?=
 POWER_RADIUS      ?= 20
 POWER_SWAP_TRIALS ?= SL:100 SL:50 L:100 L:50
 POWER_SWAP_MARGIN ?= 15
@@ -96,7 +96,7 @@ power-drop:
 	    --ir $(call study_signoff,$(STUDY_BUILD))/ir \
 	    --sources $(POWER_SOURCES) \
 	    --limits $(POWER_LIMITS) \
-	    --hotspot $(POWER_HOTSPOT) --radius $(POWER_RADIUS) \
+	    $(if $(POWER_HOTSPOT),--hotspot $(POWER_HOTSPOT)) --radius $(POWER_RADIUS) \
 	    $(POWER_COMPARE_ARGS) \
 	    --output $(STUDY_DIR)/$(if $(COMPARE_BUILD),drop_compare,drop).txt
 

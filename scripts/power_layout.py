@@ -1117,7 +1117,9 @@ def run_drop(arguments, report):
                          build.current(instance), build.nearest_source(rail, x, y)])
         report.table(["instance", "master", "x um", "y um", "drop mV", "drop %", "current uA", "feed um"], rows)
 
-    hotspot = arguments.hotspot
+    # The hotspot defaults to the worst VDD point, because cell names change
+    # from one layout to the next.
+    hotspot = arguments.hotspot or build.worst("VDD", 1)[0][0]
     if hotspot not in build.layout.components:
         fail(f"hotspot {hotspot} is not in {arguments.layout}")
     analyse_point(build, hotspot, report, arguments.radius)
@@ -1422,7 +1424,7 @@ def main():
     parser.add_argument("--ir", help="folder of the drop files")
     parser.add_argument("--sources", help="feed points (power_sources.toml)")
     parser.add_argument("--limits", help="locked limits with the macro power")
-    parser.add_argument("--hotspot", default="macro_clock_buffer_15")
+    parser.add_argument("--hotspot", default="")
     parser.add_argument("--radius", type=float, default=20.0)
     parser.add_argument("--compare-def", dest="compare_layout")
     parser.add_argument("--compare-ir")
