@@ -29,9 +29,19 @@ power at TT        68.470 mW        63.775 mW
 drop, VDD and VSS  1.72%, 1.71%     1.55%, 1.54%
 =================  ===============  ===============
 
-The open items are those of run record 19, section 7. The metal-only
-rehearsal to 0x0104 was not run on F21, and the revision flip build E47
-held +7.8 ps at FF.
+Run F22, the same target at commit 621efdc, whose changes after 5f8cb98
+are documents and records only, gave the same figures in every row of
+``runs/signoff.csv``. The metal-only rehearsal M5 on F22's database took
+``REV`` from 0x0103 to 0x0104 with no cell added, moved, removed or resized,
+and sign-off's ``frozen`` and ``routing`` checks passed (run record 20).
+The interface document states, as the RTL behaves, the cycles of a command
+dropped by a core reset, bounds on the age of a status snapshot and the time
+to a command's answer, the snapshot after a stopped capture and at
+power-up, ``passes`` after a core reset, commands during an abort's clearing
+dump and results that wait during a capture. The RTL did not change for it.
+
+The revision flip build E47 holds +7.8 ps at FF, under release 1.1's
++8.3 ps, for the reason that run record 19, section 5, gives.
 
 2. Release 1.2
 ==============
