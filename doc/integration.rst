@@ -19,19 +19,30 @@ ring leave on the two inner edges of the notch, facing the tracking block.
 Its function, ports and registers are given in the Amphibole-ACQ
 specification and interface documents.
 
-This document describes release 1.2. Release 1.1 added to release 1.0 the
-read-only revision register ``REV`` (section 6) and a pool of spare cells
-in the base layers (section 10), so that a later fix can be made in metal
-alone. Release 1.2 adds clock gates on the 17 SRAM macros and on 19 idle
-register groups, which cut the power on the workload from 131.4 mW to
-63.4 mW at TT (section 4.4). The outline, the pins, the port budgets and
-the power grid are those of release 1.0.
+This document describes release 1.3, whose ``REV`` reads 0x00000103
+(section 6). It is one die in two speed grades, with ``clk_core`` at
+1,473.12 MHz in the base grade and at 1,636.80 MHz in the fast grade
+(section 4.1). One layout is closed at the fast grade and signed off under
+the limits of each grade. Against release 1.2, release 1.3 adds the fast
+grade, loads the rounding shift and the CFAR multiplier into registers of
+the combiner and the CFAR in place of the sequencer (design review, DR-34),
+and places the macro clock feed buffers by the rule of the clock gates
+(section 4.4). Nothing changes at the ports, and the outline, the pins, the
+port budgets and the power grid are those of release 1.0. Release 1.1 added
+the read-only revision register ``REV`` and a pool of spare cells in the
+base layers (section 10), so that a later fix can be made in metal alone.
+Release 1.2 added clock gates on the 17 SRAM macros and on 19 idle register
+groups, which cut the power on the workload (section 4.4).
 
-The figures of this document come from run F20, a full ``make signoff``
-from a fresh clone at commit cafb571, which built the final layout E35. It
-contains the full sign-off run on that layout, the project's own checks on
-the same layout and, as its last step, ``make handoff``, which wrote and
-checked the views of section 9.
+The figures of this document come from run F22, a full ``make signoff`` in
+a fresh clone at commit 621efdc. F22 is a rerun of release run F21 (commit
+5f8cb98, tag ``v1.3``) on the same design and flow files, since the commits
+between the two change only documents, and it gave the same figures as F21
+in every row of the table of sign-off figures in ``runs/``. It contains the
+sign-off runs of both grades on one layout, the project's own checks at
+both grades on the same layout and, as its last step, ``make handoff``,
+which wrote and checked the views of section 9. Run records 19 and 20 give
+F21 and F22. A figure from an earlier run names that run.
 
 2. Outline
 ==========
@@ -88,9 +99,9 @@ and the pins in the order placed, a bus by its first and last bit. The
 edges are listed below, with the centre of the first and the last pin along
 the edge.
 
-===========  =====  ==========  ====  ======================  ===================  ====================
+===========  =====  ==========  ====  ======================  ===================  =======================
 Edge         Layer  Pitch (µm)  Pins  Position                First pin            Last pin
-===========  =====  ==========  ====  ======================  ===================  ====================
+===========  =====  ==========  ====  ======================  ===================  =======================
 west         M4     4.800       11    x = 0                   ``smp_valid``,       ``rst_core_n``,
                                                               y = 197.820          y = 245.820
 notch west   M4     0.864       100   x = 177.984             ``ring_in_valid``,   ``ring_out_frame[47]``,
@@ -99,7 +110,7 @@ notch south  M5     1.536       66    y = 174.690             ``res_ready``,    
                                                               x = 187.356          x = 287.196
 south        M5     8.400       33    y = 0                   ``scan_en``,         ``scan_out[15]``,
                                                               x = 13.884           x = 282.684
-===========  =====  ==========  ====  ======================  ===================  ====================
+===========  =====  ==========  ====  ======================  ===================  =======================
 
 Each pin is a rectangle 0.024 µm wide that reaches 0.096 µm into the die
 from its edge, and the pins on the notch edges face into the notch. West
@@ -112,37 +123,40 @@ supply pins ``VDD`` and ``VSS`` are the power grid (section 8).
 4.1 Clocks
 ----------
 
-The block has two asynchronous clocks, listed below. Both must run while
+The block has two asynchronous clocks, listed below. The period of
+``clk_core`` in function follows the speed grade. Both clocks must run while
 their resets are asserted. The latency is the mean clock arrival at the
 block's registers, measured from the clock port by sign-off's clock check
-in the run of section 1.
+in the run of section 1. It is the same at both grades, because one clock
+tree serves both.
 
-=============  ==========  ==============  ======  ========  ========  ========
-Clock          Period      Uncertainty     Mode    SS        TT        FF
-=============  ==========  ==============  ======  ========  ========  ========
-``clk_core``   678.83 ps   20 ps setup,    func    335.2 ps  258.6 ps  215.5 ps
-                           8 ps hold
-``clk_ring``   4.000 ns    120 ps setup,   func    109.4 ps  80.7 ps   64.7 ps
-                           8 ps hold
-both           10.000 ns   as above        shift   as above
-=============  ==========  ==============  ======  ========  ========  ========
+=============  ===============  ==============  ======  ========  ========  ========
+Clock          Period           Uncertainty     Mode    SS        TT        FF
+=============  ===============  ==============  ======  ========  ========  ========
+``clk_core``   610.94 ps, fast  20 ps setup,    func    333.2 ps  258.9 ps  216.8 ps
+               678.83 ps, base  8 ps hold
+``clk_ring``   4.000 ns         120 ps setup,   func    112.6 ps  83.0 ps   66.1 ps
+                                8 ps hold
+both           10.000 ns        as above        shift   as above
+=============  ===============  ==============  ======  ========  ========  ========
 
 The block was closed with the skew below, measured in that run by the
-project's own checks and by sign-off. Port registers are the registers on
-the paths from and to the ports. The skew of a port register is its distance from the mean
-arrival, because the budgets count from the mean, and its limit is 5% of
-the period.
+project's own checks and by sign-off at both grades, which gave the same
+figures. Port registers are the registers on the paths from and to the
+ports. The skew of a port register is its distance from the mean arrival,
+because the budgets count from the mean, and its limit is 5% of the period.
 
-====================================  ============  =========  =================
-Skew                                  Measured      Limit      Source
-====================================  ============  =========  =================
-``clk_core`` flops, SS                39.6 ps       60 ps      own check
-``clk_core`` flops, FF                29.7 ps       60 ps      own check
-lanes, broadcast and stall, SS        13.7 ps       reported   own check
-lanes, broadcast and stall, FF        14.9 ps       reported   own check
-``clk_core`` port registers, SS       24.9 ps       33.9 ps    sign-off
-``clk_ring`` port registers, SS       2.0 ps        200 ps     sign-off
-====================================  ============  =========  =================
+====================================  ============  ============  =================
+Skew                                  Measured      Limit         Source
+====================================  ============  ============  =================
+``clk_core`` flops, SS                43.2 ps       60 ps         own check
+``clk_core`` flops, FF                24.9 ps       60 ps         own check
+lanes, broadcast and stall, SS        20.8 ps       reported      own check
+lanes, broadcast and stall, FF        16.0 ps       reported      own check
+``clk_core`` port registers, SS       12.6 ps       30.5 ps fast  sign-off
+                                                    33.9 ps base
+``clk_ring`` port registers, SS       1.7 ps        200 ps        sign-off
+====================================  ============  ============  =================
 
 4.2 Port Budgets
 ----------------
@@ -175,14 +189,22 @@ asynchronous. Each reaches only the first flop of its synchronizer, within
 one core period of the port, and may change at any time. ``scan_en`` is
 held at 0 in ``func`` and at 1 in ``shift``.
 
-In the hand-off SDC each budget is written against a reference register
-whose clock arrival is the mean (``-reference_pin``),
-``u_lanes_l1.g_line[1].part[269]`` for ``clk_core`` and
-``u_ring.ring_out_frame[37]`` for ``clk_ring``. These are the registers that
-sign-off chose at SS in the run of section 1. The smallest margins at the
-ports that the model check of section 9.5 times in that run are +58.6 ps of
-setup at SS from ``res_ready`` and +16.9 ps of hold at FF from
-``ring_in_valid``.
+Each grade has its own hand-off SDC, ``amphibole_acq_fast.sdc`` and
+``amphibole_acq_base.sdc``. The two differ only in the period of
+``clk_core`` and in the three bounds of one core period on the crossings
+and the resets, so the budgets are the same in both. Each budget is written
+against a reference register whose clock arrival is the mean
+(``-reference_pin``), ``u_lanes_l5.g_line[2].part[94]`` for ``clk_core`` and
+``u_ring.status_passes[7]`` for ``clk_ring``. These are the registers that
+sign-off chose at SS in the run of section 1, at both grades.
+
+The model check of section 9.5 times 13 ports under the fast grade's SDC.
+Its smallest margins in that run are +38.4 ps of setup at SS from
+``res_ready`` and +14.1 ps of hold at FF from ``ring_in_frame[47]``. The
+base grade was not timed by the model check. On these ports its SDC
+differs only by a period 67.89 ps longer, so the setup margins of the
+``clk_core`` ports are larger by that amount (+106.3 ps from ``res_ready``,
+derived and not timed) and the hold margins are the same.
 
 4.3 Drivers and Loads
 ---------------------
@@ -200,18 +222,25 @@ output         loaded by 4 fF
 4.4 Clock Gates
 ---------------
 
-Release 1.2 clocks each of the 17 SRAM macros through a clock gate of its
-own, open only in the macro's access cycles, and 19 register groups that
-load in under a quarter of the cycles through gates in their units. The
-block holds 78 clock gates, 76 on ``clk_core`` and 2 on ``clk_ring``. The
-gates change nothing at the ports: the pins, the port budgets, the clock
-ports' loads, the resets and the scan pins are as in release 1.1, and no
-port waits for a gate. Every gate's test enable is ``scan_en``, so in shift
-mode every register and macro is clocked, and in function ``scan_en`` must
-be held at 0 as before. Inside the block, each macro clock gate is fed by a
-buffer of its own from the register tree, and the macros' clocks arrive 8.5
-to 47.2 ps after the mean register arrival at SS. The block's own sign-off
-times them, and they are not seen at the ports.
+Since release 1.2 the block clocks each of the 17 SRAM macros through a
+clock gate of its own, open only in the macro's access cycles, and 19
+register groups that load in under a quarter of the cycles through gates in
+their units. The block holds 78 clock gates, 76 on ``clk_core`` and 2 on
+``clk_ring``. The gates change nothing at the ports: the pins, the port
+budgets, the clock ports' loads, the resets and the scan pins are as in
+release 1.1, and no port waits for a gate. Every gate's test enable is
+``scan_en``, so in shift mode every register and macro is clocked, and in
+function ``scan_en`` must be held at 0 as before.
+
+Inside the block, each macro clock gate is fed by a buffer of its own from
+the register tree. In release 1.3 each feed buffer is placed by the same
+rule as the gates, in the nearest row under a pair of M5 supply straps, on
+rail lines that no other gate or feed within 20 µm uses (specification,
+section 7.1). The macro clocks are aimed 5 ps after the mean register
+arrival at SS (run record 19). Their spread was not measured on the layout
+of section 1. In release 1.2 (run F20) they arrived 8.5 to 47.2 ps after
+the mean. The block's own sign-off times them, and they are not seen at the
+ports.
 
 5. Resets
 =========
@@ -335,24 +364,30 @@ The static drop limit of 3% of the supply on each rail is the block's own
 share of the chip's drop budget. It counts from the feed points on the M9
 straps to the cell rails. Drops add across the levels of a hierarchy, so
 the drop in the chip's bumps, package and upper grid down to those points
-must fit in the chip's budget less the block's 3%. The block's drops in the
-run of section 1 are listed below.
+must fit in the chip's budget less the block's 3%. The block's drops at
+both grades in the run of section 1 are listed below.
 
-======  ================  =====  ======================================
-Rail    Drop              Limit  Worst point
-======  ================  =====  ======================================
-VDD     1.74% (12.2 mV)   3%     two macro clock feed buffers side by
-                                 side at (109.7, 198.5)
-VSS     1.59% (11.1 mV)   3%     the root buffer of a lane group's
-                                 gated clock at (279.3, 20.5)
-======  ================  =====  ======================================
+======  ================  ================  =====  ==========================  ==============
+Rail    Fast grade        Base grade        Limit  Worst point                 Place (µm)
+======  ================  ================  =====  ==========================  ==============
+VDD     1.72% (12.0 mV)   1.55% (10.8 mV)   3%     ``_121222_``                (280.4, 155.8)
+VSS     1.71% (11.9 mV)   1.54% (10.8 mV)   3%     ``clkbuf_leaf_6__018123_``  (275.1, 17.3)
+======  ================  ================  =====  ==========================  ==============
+
+The worst point of each rail is the same at both grades. The ``VDD`` point
+is a logic cell 0.4 µm from ``clkbuf_0__018113_``, the root buffer of the
+gated clock behind ``u_lanes_l1.g_group[0].u_accumulate_gate``. The ``VSS``
+point is a leaf buffer of the gated clock behind
+``u_lanes_l5.g_group[4].u_accumulate_gate``, on the south-east edge. No
+macro clock feed buffer is among the ten worst points of either rail.
 
 The drop was computed from the cells' power on the workload and from the
 macro power that the specification gives (1.5 mW for each 256x256 macro
 and 0.6 mW for each smaller one), so it is an estimate. On the workload the
-block drew 63.4 mW at TT in that run (131.4 mW in release 1.1), a figure
-that rests on the same macro power and is an estimate too. Of it, 19.2 mW
-is that fixed macro power.
+block drew 68.47 mW at the fast grade and 63.78 mW at the base grade at TT
+in that run, figures that rest on the same macro power and are estimates
+too. Of each, 19.2 mW is that fixed macro power. Before the clock gates of
+release 1.2, release 1.1 drew 131.4 mW (run F11).
 
 9. Hand-off Views
 =================
@@ -365,13 +400,13 @@ ECO stage's final database, the layout that sign-off reads. It then reads
 the abstract and the timing models back (sections 9.2 and 9.5) and writes
 ``MANIFEST``. The manifest gives the SHA-256 of every view, the commit and
 the state of the work tree, the database and DEF with their SHA-256, and
-the verdict of the sign-off report. A missing report, a verdict other than
-``SIGNOFF PASS``, or a report on another DEF or GDS is stated there as not
-signed off, and the target then fails. ``HANDOFF_REPORT`` names another
-report. The manifest of the run of section 1 gives commit cafb571 and a
-work tree with one changed file, the table of sign-off figures in
-``runs/``, which the sign-off run had rewritten before the views were
-written.
+the verdict of the sign-off report of each grade. A missing report, a
+verdict other than ``SIGNOFF PASS``, or a report on another DEF or GDS is
+stated there as not signed off, and the target then fails.
+``HANDOFF_REPORTS`` lists the reports, by default the fast grade's and the
+base grade's. The manifest of the run of section 1 gives commit
+621efdc, a clean work tree and ``SIGNOFF PASS`` in both reports, and states
+the views as signed off at 2 grades.
 
 ==================  ============================  ============================================
 View                File                          Contents
@@ -383,7 +418,8 @@ Liberty, FF         ``amphibole_acq_fast.lib``    timing model at FF, for hold
 netlist             ``amphibole_acq.v``           final Verilog netlist with the scan chains
 SPEF                ``amphibole_acq_slow.spef``,  parasitics of the final layout
                     ``amphibole_acq_fast.spef``
-SDC                 ``amphibole_acq.sdc``         constraints of the func mode
+SDC                 ``amphibole_acq_fast.sdc``,   constraints of the func mode, one file for
+                    ``amphibole_acq_base.sdc``    each grade
 pin order           ``amphibole_acq.pins``        every pin by edge, layer and pitch, in order
 ==================  ============================  ============================================
 
@@ -418,45 +454,50 @@ layouts under those names. Signal pins are drawn on datatype 251 of M4
 supplies carry no text and are the M9 straps.
 
 The layout holds no metal fill, because the kit's platform gives no fill
-rules. Its rows are filled with 41,865 filler cells, 60,389 decap cells and
+rules. Its rows are filled with 47,418 filler cells, 61,139 decap cells and
 4,133 tap cells.
 
 9.4 Netlist, SPEF and SDC
 -------------------------
 
-The netlist holds the 86,018 standard cells and 17 macros of the final
+The netlist holds the 87,427 standard cells and 17 macros of the final
 layout, with the scan chains stitched. The standard cells include 78 clock
 gates, the 17 macro clock feed buffers, the 32 tie cells of ``REV`` and the
 1,290 spare cells and 86 tie cells of the spare pool. The netlist leaves
-out the 106,387 filler, decap and tap cells, which have no timing view and no function. The SPEF
-files are the sign-off run's extraction of the final layout, and the two
-files are the same (section 11). The SDC holds the constraints of
-the func mode as sign-off read them, with every value written out (ps and
-fF, the units of the cell libraries). It holds the assumed input driver and
-output load of section 4.3, and no ``shift`` mode.
+out the 112,690 filler, decap and tap cells, which have no timing view and
+no function. The SPEF files are the extraction of the final layout in the
+fast grade's sign-off run, and the two files are the same (section 11).
+Each SDC holds the constraints of the func mode at its grade as sign-off
+read them, with every value written out (ps and fF, the units of the cell
+libraries). It holds the assumed input driver and output load of section
+4.3, and no ``shift`` mode.
 
 9.5 Timing Models
 -----------------
 
 Each model is written in a session with one corner, in the func mode, on
-the sign-off run's parasitics, from the constraints without the assumed
-input driver, so that the chip's own driver is timed against it. A model
-holds setup and hold checks at the inputs, clock-to-output arcs, and the
-clock tree's latency at each clock pin, against which the chip's tree is
-balanced. Its check arcs include the block's derate, but its clock-to-output
-arcs do not. The chip must apply its 5% early and late derate to the
-block's instance as to any cell.
+the sign-off run's parasitics, from the fast grade's constraints without
+the assumed input driver, so that the chip's own driver is timed against
+it. A model holds setup and hold checks at the inputs, clock-to-output
+arcs, and the clock tree's latency at each clock pin, against which the
+chip's tree is balanced. Its check arcs include the block's derate, but its
+clock-to-output arcs do not. The chip must apply its 5% early and late
+derate to the block's instance as to any cell. The arcs and checks count
+from the clock pins and ports, and the period reaches a model only through
+the SDC, so the two models serve both grades. In the file names of the
+models and the SPEF, ``slow`` and ``fast`` name the corners, not the
+grades.
 
 ``make handoff`` times each model as the only cell of a one-instance
-netlist under the SDC's clocks, derate and budgets, and compares the setup
-and hold slack at 13 ports of the sample bus, the result stream and the
-register ring with the block's netlist and SPEF at the same corner. All 52
-slacks agreed within 3.0 ps in the run of section 1, the largest
-difference being −1.2 ps on ``res_ready`` setup at SS. The block's own
-timing takes credit for the clock path that an output's launching register
-shares with the reference register, up to 17.5 ps at SS on ``res_valid``
-and ``res_data``. A model cannot carry that credit, so its output slacks are
-smaller by that amount than those of the block.
+netlist under the fast grade's SDC, with its clocks, derate and budgets,
+and compares the setup and hold slack at 13 ports of the sample bus, the
+result stream and the register ring with the block's netlist and SPEF at
+the same corner. All 52 slacks agreed within 3 ps in the run of section 1,
+the largest difference being −2.2 ps on ``ring_in_valid`` setup at SS. The
+block's own timing takes credit for the clock path that an output's
+launching register shares with the reference register, up to 12.1 ps at SS
+on ``res_valid`` and ``res_data``. A model cannot carry that credit, so its
+output slacks are smaller by that amount than those of the block.
 
 10. Spare Cells and Metal-Only Changes
 ======================================
@@ -470,13 +511,13 @@ clusters on a 30 µm grid over the rows, 24 in the lane array and 19 in the
 north-west leg. A grid point over a macro moves to the nearest row, and the
 pin channels between the snapshot columns, which hold no rows, get no
 cluster. The grid keeps every logic cell within 25 µm of a cluster, the
-length that a fix wire is allowed to run. On the final layout of run F20
-the farthest logic cell lay 21.2 µm from the centre of its nearest
-cluster. The DEF gives the place of every cluster.
+length that a fix wire is allowed to run. On the layout of the run of
+section 1 the farthest logic cell lay 21.2 µm from the centre of its
+nearest cluster. The DEF gives the place of every cluster.
 
 Each cluster holds the 30 spare cells and 2 tie cells listed below, so the
 pool has 1,290 spare cells and 86 tie cells in all. The spare cells are
-1.52% of the 84,642 logic cells of the final layout.
+1.50% of the 86,051 logic cells of the final layout.
 
 ==============  ========================  =====  ==========================
 Kind            Cell                      Count  Inputs on the tie net
@@ -553,7 +594,10 @@ and ``routing`` checks with the rehearsal configuration of the grade
 (``signoff/rehearsal_fast.toml`` by default, ``signoff/rehearsal.toml`` with
 ``GRADE=base``). It does not run step 6. Run record 13 gives its result on
 release 1.1, and run record 17 its result on release 1.2 (run M3), where a
-single bit took ``REV`` to 1.3.
+single bit took ``REV`` to 1.3. Run record 20 gives its result on a copy of
+the final database of the run of section 1 (run M5), which took ``REV``
+from 0x0103 to 0x0104 with no cell added, moved, removed or resized, and
+passed the ``frozen`` and ``routing`` checks.
 
 11. Estimates and Limits
 ========================
@@ -565,7 +609,7 @@ The following figures are estimates, or rest on checks with known limits.
 * The static drop and the power rest on the specification's macro power,
   not on a power view of the memories.
 * Sign-off's DRC check runs the kit's deck on 162 of the die's 810 windows.
-  It left 90,310 markers in 14 rules that stock blocks break too
+  It left 89,094 markers in 15 rules that stock blocks break too
   unjudged, most of them in the via arrays of the supply grid.
 * The kit has no LVS deck. Sign-off traces the metal and vias of the GDS to
   the cells' pins, extracts no device and takes the SRAMs as black boxes.
@@ -582,9 +626,9 @@ The chip must provide the following to the block.
 ======================  =========================================================
 Item                    Requirement
 ======================  =========================================================
-clocks                  ``clk_core`` and ``clk_ring`` within the periods and
-                        uncertainties of section 4.1, running during reset, and
-                        both at 10 ns in scan shift
+clocks                  ``clk_core`` at the period of the part's grade and
+                        ``clk_ring``, within the uncertainties of section 4.1,
+                        running during reset, and both at 10 ns in scan shift
 port timing             arrival and capture within the budgets of section 4.2,
                         counted from the block's mean clock arrival
 drivers and loads       no weaker than ``BUFx4_ASAP7_75t_L`` on inputs, and no
