@@ -154,7 +154,16 @@ macro clock buffers share a rail line within 2 µm. The drop scales with the
 clock, from 1.55% to 1.72% on VDD, and stays under the 2.0% target at both
 grades.
 
-5. Not Done
+5. CI
+=====
+
+``.ci/run`` in a fresh clone at commit 0c8acec with an empty home passed
+14 of 14 steps in 1,095 s (12 of ``make ci`` and the package and tool
+steps). Its flow check read setup +11.4 ps at the slow corner and hold
++11.0 ps at the fast one on the ECO's own extraction, and the equivalence
+check of the last netlist ended with exit 0.
+
+6. Not Done
 ===========
 
 * The bounds of section 1 have no kept bench run. The directed simulation
