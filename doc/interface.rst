@@ -385,8 +385,8 @@ core accepts no request while the flag is set. Meanwhile the station:
 * refuses commands with write status 2 and ``outcome`` 6,
 * drops a command that is pending or in flight and sets ``outcome`` to 8.
   The drop takes effect on the first ``clk_ring`` edge on which ``state``
-  reads 4, or on the next one where the station had taken the command but
-  not yet raised its request. Frames taken on those edges still see a
+  reads 4, or on the next one where the station raises the command's
+  request on that first edge. Frames taken on those edges still see a
   start's setup lock, and the first of them the earlier ``outcome``. A
   command refused with ``outcome`` 6 on the first of two such edges reads
   ``outcome`` 8 afterwards, and one refused on the edge of the drop keeps 6

@@ -987,8 +987,7 @@ FIRM. In release 1.2 legalization set feed buffers side by side beside the
 tree driver, which made them the worst ``VDD`` drop point. The feed wire and
 the gate's wire to the macro are routed on M5 to M7. The timer picks the net
 once the tree stands, so that each macro's clock arrives 5 ± 15 ps after
-the mean register arrival at SS where the nets allow. Release 1.2 aimed at
-20 ps, which left the fast grade's reads from the L5 snapshot banks short. The gate takes about
+the mean register arrival at SS where the nets allow. The gate takes about
 30 ps more than a leaf buffer, and the L5 snapshot macros' clock pins lie 41
 to 92 µm from the nearest row, so a gate hung on its nearest leaf's input
 net clocked its macro up to 194 ps late, which took the reads' setup margin.

@@ -50,6 +50,14 @@ second edge still gets write status 1. Outcome 8 is written on every edge
 up to the drop, and a refusal with outcome 6 on the drop's own edge wins
 over it (interface, section 5.3), so such a refusal keeps 6.
 
+That simulation traced no command that waits in the station behind a
+refresh, and the first wording of section 8.1 gave such a command the later
+edge as well. It is held as ``pending``, which clears on the first edge
+that sees the flag, so a frame on the next edge no longer sees its setup
+lock. Only a command launched on the edge before reaches the launch phase
+on that first edge and is dropped one edge later. Section 8.1 was corrected to state this after a
+reading of commit 5d291a4, from the RTL and with no new simulation.
+
 2. Rerun F22 of Release 1.3
 ===========================
 
